@@ -9,8 +9,8 @@ one address or resource. You can verify the block from it alone.
 
 Cycles are counted in rising edges of ``clk``. "Edge t" means the rising edge
 at which a register captures, and a value "after edge t" is the value that a
-register holds from edge t until edge t+1. A port is sampled at the edge that
-ends the cycle in which it is driven.
+register holds from edge t until edge t+1. "Cycle t" is the time between edge
+t and edge t+1. An input driven in cycle t is sampled at edge t+1.
 
 Top-level ports
 ---------------
@@ -104,8 +104,7 @@ Reply alignment
 ~~~~~~~~~~~~~~~
 
 Each cluster c has a programmed delay D(c) from 1 to 32 cycles. A reply on
-the ports in the cycle that ends at edge t0 reaches the aligned bus at edge
-t0 + 2 + D(c). The delays are chosen by the host so that the replies to one
+the ports in cycle t0 reaches the aligned register at edge t0 + 2 + D(c). The delays are chosen by the host so that the replies to one
 lookup meet there. The aligned bus of 12 clusters, 46 bits each, then goes
 to all four partitions.
 
@@ -153,7 +152,8 @@ A lane hits when it is valid, its reply hit bit is 1 and it has no tag error.
 
 A slot with at least one valid lane sends a word. A slot with no valid lane
 sends none: bit 184 of its word is 0, and every other bit keeps the value of
-the last word sent (unknown if none was sent since power-up).
+the last word sent. The other bits are unknown until the first word after
+power-up or after a reset.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +176,7 @@ the last word sent (unknown if none was sent since power-up).
 Timing of a lookup
 ~~~~~~~~~~~~~~~~~~
 
-For a reply on the ports in the cycle that ends at edge t0, with delay D:
+For a reply on the ports in cycle t0, with delay D:
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +209,8 @@ For a reply on the ports in the cycle that ends at edge t0, with delay D:
      - partition
      - Word register, on ``insn_word``
 
-The word is therefore on ``insn_word`` after edge t0 + 7 + D, eight cycles
-after the reply at the smallest delay. All 16 slots can send a word at every
+The word is therefore on ``insn_word`` in cycle t0 + 7 + D, seven cycles
+plus D after the reply, or eight cycles at the smallest delay. All 16 slots can send a word at every
 edge, and nothing in the data path can stall.
 
 Configuration packets
@@ -251,16 +251,19 @@ Other header bits are ignored and should be 0.
   effect.
 
 Addresses wrap at 2,048 for registers and at 1,024 for template words. A
-write to an address with no register has no effect. A read of such an
-address, or of a reserved target, returns 0. A write to a reserved target
-has no effect. A template write to target 4 or to a reserved target is taken
-and has no effect.
+write to an address with no register has no effect, also where bit 10 of a
+partition address is set. A read of such an address, or of a reserved target,
+returns 0. A write to a reserved target has no effect. A template write to
+target 4 or to a reserved target is taken and has no effect. It is never
+counted in REFUSED.
 
 Read responses
 ~~~~~~~~~~~~~~
 
 Each read returns one 64-bit word on ``cfg_out``, in the order of the reads,
-across packets and targets. A read returns the register value with every
+across packets and targets. ``cfg_out_valid`` stays 1 and ``cfg_out_data``
+stays unchanged until the word is taken. Reads are issued one at a time, and
+the next read waits until the response of the last one is on ``cfg_out``. A read returns the register value with every
 earlier write in the packet stream applied. Responses are never lost or
 reordered, whatever ``cfg_out_ready`` does. The block holds ``cfg_in_ready``
 low while it cannot reserve an entry for the next response, so a host that
@@ -402,8 +405,9 @@ Where requests meet
        Replies in flight in the line are lost. Write DELAY with traffic
        stopped.
    * - Reset in mid-traffic
-     - Every word valid bit is 0 from at most 6 edges after ``rst_n`` is
-       sampled low, and stays 0 while ``rst_n`` is low. Registers and
+     - Every word valid bit, ``cfg_in_ready`` and ``cfg_out_valid`` are 0
+       from at most 6 edges after ``rst_n`` is first sampled low, and stay 0
+       while ``rst_n`` is low. Registers and
        counters return to their reset values. Template words keep their
        contents. Replies and read responses in flight are lost.
    * - Replies during reset and after it
@@ -411,8 +415,11 @@ Where requests meet
        0, so no word is sent until the host enables traffic.
    * - Configuration access in the first cycle after reset
      - ``cfg_in_ready`` stays low while any register of either level is in
-       reset, so the word waits and is taken once every level has left
-       reset, within 8 edges of ``rst_n`` being sampled high.
+       reset, so the word waits. With ``rst_n`` first sampled high at edge r,
+       the word is taken at edge r + 4 at the earliest and by edge r + 8.
+   * - ERRORS read during traffic
+     - The read returns the count at some edge between the read's header and
+       its response. Stop traffic for an exact count.
 
 Reset
 -----
@@ -499,4 +506,6 @@ template write acts only while the captured ``traffic_enable`` is 0, and is
 dropped otherwise. A read's response is on ``cfg_rsp_*`` after edge e + 2,
 and holds the register value after edge e + 1. A read of an address with bit
 10 set returns 0. ``traffic_enable`` also selects the owner of the template
-memory port: lookups while it is 1, configuration while it is 0.
+memory port, lookups while it is 1 and configuration while it is 0. The
+owner follows the captured ``traffic_enable`` one edge later, so that the
+last lookup before a stop still reads its template.
