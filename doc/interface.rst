@@ -134,7 +134,8 @@ reference cluster is read from the aligned bus directly, whether or not a
 lane selects it.
 
 A valid lane whose tag differs from the slot's tag has a tag error. It
-increments the lane's ERRORS counter and is treated as a miss.
+increments the lane's ERRORS counter at the lookup's merge edge (t0 + 6 + D
+below) and is treated as a miss.
 
 Merge and instruction word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,80 @@
+{
+  "top": "mrg_partition",
+  "files": [
+    "rtl/mrg_partition.sv",
+    "rtl/mrg_partition_config.sv",
+    "rtl/mrg_partition_error_counter.sv",
+    "rtl/mrg_partition_lane_select.sv",
+    "rtl/mrg_partition_slot.sv",
+    "rtl/mrg_partition_slot_merge.sv",
+    "rtl/mrg_partition_tag_check.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_1p_256x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mrg_tb",
+    "files": [
+      "rtl/mrg_top.sv",
+      "rtl/mrg_top_config_branch.sv",
+      "rtl/mrg_top_config_decoder.sv",
+      "rtl/mrg_top_config_hop.sv",
+      "rtl/mrg_top_delay_line.sv",
+      "rtl/mrg_top_reset_tree.sv",
+      "rtl/mrg_top_response_buffer.sv",
+      "rtl/mrg_top_spine.sv",
+      "rtl/reset_sync.sv",
+      "rtl/sram_2p_32x46.sv",
+      "tb/mrg_ref_pkg.sv",
+      "tb/mrg_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_partition_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=delays",
+      "+test=reads +seed=3",
+      "+test=templates",
+      "+test=lanes +seed=5",
+      "+test=misalign",
+      "+test=spaces",
+      "+test=reset +seed=7",
+      "+test=registers",
+      "+test=saturate"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mrg_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mrg_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

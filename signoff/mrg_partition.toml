@@ -1,0 +1,53 @@
+# Chiffchaff-MRG partition sign-off
+
+include = "signoff/mrg_partition.limits.toml"
+design = "designs/mrg_partition.json"
+
+[files]
+synth = "build/mrg_partition/synth.v"
+def = "build/mrg_partition/final.def"
+gds = "build/mrg_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mrg_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrg_partition.shift.sdc"]
+
+# Action-template SRAM, with the project's own model
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# Budgets that the top sets for the partition's pins
+[[timing.port]]
+name = ["bus_*", "cfg_req_*", "traffic_enable"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["cfg_rsp_*"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["insn_*"]
+modes = ["func"]
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan flops and chains are added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
