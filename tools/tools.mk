@@ -1,0 +1,18 @@
+# Tool commands
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH_RUN = gatesyn
+SYNTH_VERSION = $(shell gatesyn --version)
+
+# Placement and routing, one OpenROAD-style script in batch
+PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
+PNR_VERSION = $(shell laypnr --version)
+
+# Simulation
+SIM_RUN = poppy sim
+
+# Equivalence, one job file
+EQUIV_RUN = eqcheck --config
+EQUIV_VERSION = $(shell eqcheck --version)
