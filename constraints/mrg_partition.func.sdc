@@ -1,0 +1,52 @@
+# Partition, functional mode
+
+# Clock
+set period 943
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan held off
+# Capture runs at the functional clock with the shift enable low. Shift paths are timed in mode shift.
+set_case_analysis 0 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The template SRAM has a typical view only, so it takes a 10% derate at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Port drive and load
+# The top's buffers drive every input, clk included. Set timing_view before reading this file to write the
+# partition's timing views, which must carry no driving cell, because a view counts the driver of the clock
+# into every arc.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Aligned bus and configuration requests
+set requests [get_ports {bus_* cfg_req_* traffic_enable}]
+set_input_delay {*}$outside -max 450 $requests
+set_input_delay {*}$outside -min 0 $requests
+
+# Configuration responses
+set_output_delay {*}$outside -max 450 [get_ports cfg_rsp_*]
+set_output_delay {*}$outside -min 0 [get_ports cfg_rsp_*]
+
+# Instruction words
+set_output_delay {*}$outside -max 520 [get_ports insn_*]
+set_output_delay {*}$outside -min 0 [get_ports insn_*]
+
+# Reset and scan ports
+set share [expr {0.3 * $period}]
+set_input_delay {*}$outside -max $share [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
+set_output_delay {*}$outside -max $share [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,37 @@
+# Top level, scan shift mode
+
+# Clock
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The delay-line SRAMs have a typical view only, so they take a 10% derate at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Every synchronous port
+set share [expr {0.3 * $period}]
+set inputs [delete_from_list [all_inputs -no_clocks] [get_ports rst_n]]
+set_input_delay {*}$outside -max $share $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $share [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Reset
+# rst_n is asynchronous at its pin and reaches only the first stage of the reset synchronizer. Bound the
+# wire to that stage to one period, and drop its hold check, because the synchronizer resolves the arrival.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
+set_false_path -hold -from [get_ports rst_n]
