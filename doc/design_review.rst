@@ -1,0 +1,140 @@
+Chiffchaff-MRG design review
+============================
+
+The block's plan was reviewed against the requirements before design work
+began, by reviewers who had taken no part in it. Every finding below was shown
+with a concrete failing case, and the specification was corrected for each
+one. The bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Four 256-word template spaces fill a 10-bit partition address, so a
+       lane-register write at address 0 and a template write to slot 0,
+       entry 0 are the same request.
+     - high
+     - The partition address is 11 bits, and bit 10 selects the template
+       space.
+     - ``+test=spaces``
+   * - DR-2
+     - During reset no strobe or increment opens a clock gate, so gated
+       registers keep their power-up value. From an all-ones start a counter
+       reads 65,535 after reset and a lane select points outside its window.
+       A counter clear with no error in the same cycle gets no edge either.
+     - high
+     - Each level's synchronized reset is part of every clock-gate enable,
+       and the clear strobe is part of each counter's enable. A clear meeting
+       an increment leaves 0, and a saturated counter holds 65,535.
+     - ``+test=registers`` and ``+test=reset``, and the gate-level simulation of sign-off's
+       gatesim check from all-ones and random starts
+   * - DR-3
+     - With a round trip of 4, a header that reads four counters has four
+       responses in flight when ``cfg_out_ready`` falls, and three are lost.
+       A top-register read with a shorter round trip can also meet a
+       partition response in the same cycle.
+     - high
+     - One read in flight at a time, issued only when the response register
+       in front of ``cfg_out`` is free (see the changes below).
+     - ``+test=reads``
+   * - DR-4
+     - The four 552-bit ranks of the top alone are 2,208 flops. With about
+       2,750 flops in four chains, each chain carries about 690.
+     - medium
+     - Six chains of the top's own, 38 at the top's ports, with the counts
+       confirmed from the synthesized flop counts before pins are placed.
+     - The floorplan and scan check (``scripts/check_floorplan.tcl``), which
+       holds every chain to 500 flops, and the scan shift simulation through
+       all 38 chains
+   * - DR-5
+     - With reference cluster 0 one cycle off, lane 0 matches itself and wins
+       with a stale pointer, while the correct lanes 1 to 3 count errors and
+       fall back to their defaults.
+     - medium
+     - A lane is tag-correct when it carries the tag of most valid lanes in
+       its slot. The reference cluster only breaks ties.
+     - ``+test=misalign``
+   * - DR-6
+     - Traffic stops at edge h+1 and the last lookup reads its template at
+       h+5. Template data words arriving at h+3 and h+4 fall in the drain and
+       were dropped.
+     - medium
+     - With traffic stopped, a template write waits with ``cfg_in_ready`` low
+       until the drain count expires. Only a template write with traffic
+       running is dropped and counted.
+     - ``+test=templates``
+   * - DR-7
+     - A lane-register write during traffic lets a lookup select with the old
+       cluster and merge with the new default pointer and data, which matches
+       neither setting.
+     - low
+     - The default fields are written one cycle after the select and
+       reference fields, so every lookup sees one setting.
+     - ``+test=lanes``
+   * - DR-8
+     - A 420 ps partition output budget on ``insn_word`` leaves the top 40 ps
+       for its wire and port buffer, less than the buffer's 47 ps.
+     - medium
+     - A partition budget of 520 ps, the top's tree balanced against each
+       partition's insertion delay, and timing views written without
+       ``set_driving_cell``.
+     - The flat timing run across the hierarchy, at SS and FF in both modes
+   * - DR-9
+     - The decoder is 600 to 760 um from partition 3, and the 450 ps input
+       budget holds only below about 730 um.
+     - low
+     - The request and response buses are registered at the decoder, midway
+       and at the middle of the partition row (see the changes below).
+     - Placed and routed timing of the top, with no configuration path among
+       the worst 100
+   * - DR-10
+     - A 60 ps SRAM clock lead at SS is about 30 ps at FF, against 55 ps of
+       SRAM hold and 8 ps of uncertainty. With SLVT drivers about 1 ps is
+       left.
+     - low
+     - The lead is sized at FF, and registers that drive SRAM pins are never
+       SLVT.
+     - Hold at FF in sign-off at both levels, with the worst hold slack and
+       the hold-buffer count at the SRAM inputs in the run record
+
+Changes since the review
+------------------------
+
+Two fixes were built differently from the reviewed plan, because the top's
+synthesized flop count left too little room in its six scan chains of 500
+flops. They have not yet had a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Change
+     - Case
+     - Severity
+     - As built
+     - Covered by
+   * - DR-11
+     - A response FIFO of 8 entries with a matching read pipeline for the top
+       registers adds about 490 flops to the top's 2,903, beyond the 3,000
+       that six chains hold.
+     - medium
+     - One read in flight. The decoder issues a read only when the response
+       register is free, and answers a top read at once, which cannot meet a
+       partition response. Reads run at one every 10 cycles for a partition.
+     - ``+test=reads``, with ``cfg_out_ready`` low at random during
+       multi-word and back-to-back reads
+   * - DR-12
+     - Request registers beside each of the four partitions add about 300
+       flops to the top.
+     - low
+     - The third request hop is one register at the middle of the partition
+       row, with a valid and traffic enable for each partition and a shared
+       payload, like the spine. No wire is longer than about 335 um.
+     - Placed and routed timing of the top, with no configuration path among
+       the worst 100
