@@ -1,0 +1,263 @@
+# Stage set-up, saving and checks
+
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+
+if {![info exists ::env(LEVEL)]} {
+  puts "ERROR: set LEVEL to the level to build (mrg_partition or mrg_top)"
+  exit 1
+}
+set level $::env(LEVEL)
+set level_dir [file join $flow_root flow $level]
+set build_dir [file join $flow_root build $level]
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+
+# Pin the thread count
+set threads 4
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
+
+# Read the kit's file lists and the level's settings
+source [file join $flow_root flow lib libraries.tcl]
+source [file join $level_dir setup.tcl]
+
+proc stage_fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+proc stage_note {message} {
+  puts "== $message"
+}
+
+proc design_block {} {
+  return [ord::get_db_block]
+}
+
+proc master_area {master} {
+  set dbu [[design_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+# Technology and libraries of one corner
+proc read_views {corner} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach macro $::level_macros($::level) {
+    read_lef $::macro_lef($macro)
+  }
+  foreach lib $::liberty_files($corner) {
+    read_liberty $lib
+  }
+  foreach macro $::level_macros($::level) {
+    read_liberty $::macro_liberty($macro)
+  }
+}
+
+# Layer limits, barred cells and wire values, once the design is loaded
+proc apply_tech {} {
+  uplevel #0 [list source [file join $::flow_root flow lib tech.tcl]]
+}
+
+proc read_netlist {} {
+  read_verilog [file join $::build_dir synth.v]
+  link_design $::level
+}
+
+proc read_stage {stage} {
+  read_db [file join $::build_dir $stage.odb]
+}
+
+# Constraints of one mode, with every warning fatal
+proc read_mode_constraints {mode} {
+  set sdc [file join $::flow_root constraints $::level.$mode.sdc]
+  stage_note "reading $sdc"
+  tee -variable ::sdc_messages [list read_sdc $sdc]
+  set warnings [regexp -all -inline -line {^.*WARNING.*$} $::sdc_messages]
+  if {[llength $warnings] > 0} {
+    stage_fail "the constraints of mode $mode do not apply cleanly ([llength $warnings] warnings)"
+  }
+}
+
+proc save_stage {stage} {
+  write_db [file join $::build_dir $stage.odb]
+  write_def [file join $::build_dir $stage.def]
+  stage_note "saved $stage"
+}
+
+proc file_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# Constraint coverage
+proc check_constraints {stage} {
+  set report [file join $::report_dir $stage.check_setup.rpt]
+  tee -file $report -quiet \
+    {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+  if {[regexp -line {^Warning: .*$} [file_text $report] first]} {
+    stage_fail "check_setup: $first (see $report)"
+  }
+
+  set report [file join $::report_dir $stage.unconstrained.rpt]
+  tee -file $report -quiet {report_checks -unconstrained -path_delay max -group_path_count 5}
+  if {[regexp {Path is unconstrained} [file_text $report]]} {
+    stage_fail "unconstrained endpoints remain (see $report)"
+  }
+  stage_note "constraints cover every endpoint"
+}
+
+# Macro legality
+proc check_macros {} {
+  set block [design_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {![$inst isFixed]} {
+      puts "macro $name is not fixed"
+      incr faults
+    }
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      puts "macro $name lies outside the core"
+      incr faults
+    }
+    if {$grid > 0 && ($x0 % $grid != 0 || $y0 % $grid != 0)} {
+      puts "macro $name is off the manufacturing grid"
+      incr faults
+    }
+    if {[lsearch -exact $::macro_orients [$inst getOrient]] < 0} {
+      puts "macro $name has orientation [$inst getOrient]"
+      incr faults
+    }
+    foreach other $boxes {
+      lassign $other other_name ox0 oy0 ox1 oy1
+      if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+        puts "macro $name overlaps $other_name"
+        incr faults
+      }
+    }
+    lappend boxes [list $name $x0 $y0 $x1 $y1]
+  }
+  if {$faults > 0} {
+    stage_fail "$faults macro faults"
+  }
+  stage_note "[llength $boxes] macros legal"
+}
+
+# Supply connections
+proc check_supplies {} {
+  set block [design_block]
+  set open_pins 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        if {$open_pins < 10} {
+          puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+        incr open_pins
+      }
+    }
+  }
+  if {$open_pins > 0} {
+    stage_fail "$open_pins supply pins are not connected"
+  }
+  foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    if {[catch {check_power_grid -net [$net getName]} message]} {
+      stage_fail "supply net [$net getName] is not one grid: $message"
+    }
+  }
+  stage_note "every supply pin reaches the grid"
+}
+
+proc worst_slack_to {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Setup and hold summary, and the worst paths
+proc report_stage_timing {stage} {
+  set report [file join $::report_dir $stage.timing.rpt]
+  tee -file $report -quiet \
+    {report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1}
+  tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
+
+  # Add the worst setup paths into macro pins
+  set macro_inputs {}
+  foreach inst [[design_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ![$iterm isClocked]} {
+          lappend macro_inputs {*}[get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  if {[llength $macro_inputs] > 0} {
+    tee -file $report -append -quiet \
+      [list report_checks -to $macro_inputs -path_delay max -group_path_count 5 -format end]
+    puts [format "TIMING %s macro_inputs worst_setup %.1f" $stage [worst_slack_to $macro_inputs]]
+  }
+  set wns [worst_negative_slack -max]
+  set tns [total_negative_slack -max]
+  set hold [worst_slack -min]
+  set setup [worst_slack -max]
+  puts [format "TIMING %s setup_wns %.1f setup_tns %.1f worst_setup %.1f worst_hold %.1f" \
+    $stage $wns $tns $setup $hold]
+  stage_note "worst paths in $report"
+  return $wns
+}
+
+# Cells, taps and macros over the core
+proc core_utilization {} {
+  set block [design_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+      continue
+    }
+    set used [expr {$used + [master_area $master]}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+  return [expr {100.0 * $used / $core_area}]
+}
+
+proc report_cell_counts {stage} {
+  set report [file join $::report_dir $stage.cells.rpt]
+  tee -file $report {report_cell_usage}
+  puts [format "UTILIZATION %s %.2f%%" $stage [core_utilization]]
+}

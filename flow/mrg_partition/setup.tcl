@@ -1,0 +1,59 @@
+# Partition settings
+
+# Modes and corners
+set main_mode func
+set slow_corner SS
+set fast_corner FF
+set abstract_corners {SS FF}
+
+# Core
+# The margin is a whole number of rows, sites and M4 and M5 tracks, so rows, tracks and SRAM pins
+# line up from the die's corner.
+set core_utilization 0.46
+set core_aspect 0.5
+set core_margin 2.16
+set site_name asap7sc7p5t
+
+# Template SRAMs
+# The slot number is read from the generate block in each macro's hierarchical name.
+set macro_master fakeram_256x64
+set macro_slot_pattern {g_slot\\?\[([0-9]+)}
+set macro_orients {R0 MY}
+set macro_halo 2.16
+set sram_pair_gap 1.08
+
+# The SRAMs stand a quarter of the spare height above the south edge, which leaves the word registers
+# a band below them and the bus register and lane selects three times that above.
+set sram_south_share 0.25
+set slot_count 4
+
+# Room for hold buffers in front of the SRAM pins
+set pin_strip_width 3.24
+
+# Ports
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set north_ports {clk rst_n scan_en traffic_enable bus_* cfg_*}
+set word_port insn_word
+set word_bits 192
+
+# Taps
+# The kit allows 30 um from any cell to a tap, and 25 leaves room at row ends.
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set scan_flop_pattern {^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$}
+set scan_twin_format {SDFHx%s_%s}
+set scan_twin_pattern {^SDFHx[0-9]_ASAP7_75t_[A-Z]+$}
+set scan_exclude_pattern {}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_count 8
+set scan_chain_limit 500
+
+# Placement
+# The setup target after placement is 5% of the 943 ps period, in ps.
+set place_density 0.60
+set place_setup_target -47

@@ -1,0 +1,361 @@
+# Top floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# Find the partitions and delay-line SRAMs
+# Both lists are sorted by name, which orders partitions west to east and SRAMs by cluster.
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $partition_master} {
+    lappend partitions [list [$inst getName] $inst]
+  } elseif {$master_name eq $sram_master} {
+    lappend srams [list [$inst getName] $inst]
+  }
+}
+set partitions [lmap entry [lsort -dictionary -index 0 $partitions] {lindex $entry 1}]
+set srams [lmap entry [lsort -dictionary -index 0 $srams] {lindex $entry 1}]
+if {[llength $partitions] != $partition_count || [llength $srams] != $sram_count} {
+  stage_fail "found [llength $partitions] partitions and [llength $srams] SRAMs"
+}
+
+set partition_width [microns [[[lindex $partitions 0] getMaster] getWidth]]
+set partition_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
+set sram_width [microns [[[lindex $srams 0] getMaster] getWidth]]
+set sram_height [microns [[[lindex $srams 0] getMaster] getHeight]]
+puts [format "partition %.3f x %.3f um, SRAM %.3f x %.3f um" \
+  $partition_width $partition_height $sram_width $sram_height]
+
+# Size the die from the partition row
+# Edges and macro corners sit on a 0.432 um grid, the least common step of the sites and of
+# the M3 to M5 tracks, so that the pins of every partition copy land on tracks.
+set partition_pitch [snap_up [expr {$partition_width + $partition_channel}] $macro_grid]
+set row_width [expr {($partition_count - 1) * $partition_pitch + $partition_width}]
+set die_width [snap_up [expr {$row_width + 2 * $partition_channel}] $macro_grid]
+set die_height [snap [expr {$die_width / 3.0}] 0.54]
+set notch_width [snap [expr {$die_width / 3.0}] $macro_grid]
+set notch_height [expr {$die_height / 2.0}]
+set notch_x [expr {$die_width - $notch_width}]
+puts [format "die %.3f x %.3f um, notch %.3f x %.3f um, channels %.3f um" $die_width $die_height \
+  $notch_width $notch_height [expr {$partition_pitch - $partition_width}]]
+
+# Make the die a rectangle less its northeast notch
+set inner_x [expr {$notch_x - $core_margin}]
+set inner_y [expr {$notch_height - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+set core_right [expr {$die_width - $core_margin}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width 0 $die_width $notch_height $notch_x $notch_height $notch_x $die_height 0 $die_height] \
+  -core_area [list $core_margin $core_margin $core_right $core_margin $core_right $inner_y \
+    $inner_x $inner_y $inner_x $core_top $core_margin $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Block the notch on every layer
+set notch_box [lmap value [list $notch_x $notch_height $die_width $die_height] {expr {round($value * $dbu)}}]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$notch_box
+  }
+}
+
+# Place the partition row along the south edge
+# The lift leaves room under the row for the instruction-word port buffers.
+set x [snap [expr {($die_width - $row_width) / 2.0}] $macro_grid]
+set partition_top [expr {$partition_lift + $partition_height}]
+foreach partition $partitions {
+  place_macro -macro_name [$partition getName] -location [list $x $partition_lift] -orientation R0 -exact
+  $partition setPlacementStatus FIRM
+  set x [expr {$x + $partition_pitch}]
+}
+
+# Place the delay-line SRAMs in two facing columns
+# Even clusters stand in the west column, mirrored so that their pins face east, and odd clusters
+# in the east column, so that each stretch of the channel holds the registers of two clusters.
+set west_x [snap [expr {$core_margin + $sram_west_strip}] $macro_grid]
+set east_x [snap [expr {$west_x + $sram_width + $sram_channel}] $macro_grid]
+set column_top [expr {$core_top - $sram_north_gap}]
+set column_bottom [expr {$partition_top + $sram_south_gap}]
+set levels [expr {$sram_count / 2}]
+set sram_pitch [expr {floor(($column_top - $column_bottom) / $levels / 0.096) * 0.096}]
+set cluster 0
+foreach sram $srams {
+  set level [expr {$cluster / 2}]
+  set y [expr {floor(($column_top - $sram_height - $level * $sram_pitch) / 0.096) * 0.096}]
+  if {$cluster % 2 == 0} {
+    place_macro -macro_name [$sram getName] -location [list $west_x $y] -orientation MY -exact
+  } else {
+    place_macro -macro_name [$sram getName] -location [list $east_x $y] -orientation R0 -exact
+  }
+  $sram setPlacementStatus FIRM
+  incr cluster
+}
+puts [format "SRAM columns at x %.3f and %.3f um, %.3f um apart vertically" $west_x $east_x $sram_pitch]
+
+# Follow a net through buffers and inverters to a pin of a partition
+proc partition_pin_on {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::partition_master} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$inst getMaster] getName] ne $::partition_master} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [partition_pin_on [$input getNet]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc pin_x {iterm} {
+  set box [$iterm getBBox]
+  return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+# Place each instruction-word pin right below the partition pin that drives it
+set word_pins 0
+foreach bterm [$block getBTerms] {
+  if {![string match $word_port* [$bterm getName]]} {
+    continue
+  }
+  set iterm [partition_pin_on [$bterm getNet]]
+  if {$iterm eq ""} {
+    stage_fail "[$bterm getName] is not driven by a partition"
+  }
+  place_pin -pin_name [$bterm getName] -layer $pin_layer_vertical \
+    -location [list [pin_x $iterm] 0] -force_to_die_boundary
+  incr word_pins
+}
+puts "$word_pins instruction-word pins on the south edge"
+
+# Place the clock pin at the middle of the north edge west of the notch
+place_pin -pin_name $clock_port -layer $pin_layer_vertical \
+  -location [list [expr {$notch_x / 2.0}] $die_height] -force_to_die_boundary
+
+# Place the other ports by edge
+set west [get_ports $west_ports]
+set north [get_ports [lsearch -all -inline -not -exact $north_ports $clock_port]]
+set_io_pin_constraint -pin_names $west -region left:[expr {$partition_top + 2.0}]-$core_top
+set_io_pin_constraint -pin_names $north -region top:$core_margin-[expr {$notch_x - $notch_keepout}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Find the registers that drive a partition input
+proc driving_register {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return [list $inst]
+    }
+    if {[[$inst getMaster] isBlock]} {
+      return {}
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        return [driving_register [$input getNet]]
+      }
+    }
+  }
+  return {}
+}
+
+# Find the registers that a partition output reaches through logic
+proc loaded_registers {net {depth 8}} {
+  set registers {}
+  if {$depth == 0} {
+    return $registers
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend registers $inst
+    } elseif {![$master isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[loaded_registers [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# Hold registers shared by every partition to a band at the middle of the row
+# Such a register drives or takes the same pin on all four copies, so its best place lies midway
+# between the outer two, above the span of those pins. The band takes the registers at half density.
+proc middle_band {name patterns bottom} {
+  set registers [dict create]
+  set served [dict create]
+  set low 1e9
+  set high -1e9
+  foreach partition $::partitions {
+    set west_x [microns [[$partition getBBox] xMin]]
+    foreach iterm [$partition getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      set wanted 0
+      foreach pattern $patterns {
+        if {[string match $pattern $pin_name]} {
+          set wanted 1
+        }
+      }
+      if {!$wanted || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set found [driving_register [$iterm getNet]]
+      } else {
+        set found [loaded_registers [$iterm getNet]]
+      }
+      foreach register $found {
+        dict set registers [$register getName] $register
+        dict set served [$register getName] [$partition getName] 1
+      }
+      if {[llength $found] > 0} {
+        set low [expr {min($low, [pin_x $iterm] - $west_x)}]
+        set high [expr {max($high, [pin_x $iterm] - $west_x)}]
+      }
+    }
+  }
+
+  # Keep only the registers that every partition shares
+  dict for {register_name partition_names} $served {
+    if {[dict size $partition_names] < [llength $::partitions]} {
+      dict unset registers $register_name
+    }
+  }
+  if {[dict size $registers] == 0} {
+    stage_fail "no registers are shared by the $name pins of every partition"
+  }
+
+  set area 0.0
+  dict for {register_name register} $registers {
+    set master [$register getMaster]
+    set twin [[ord::get_db] findMaster [scan_twin_name [$master getName]]]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+    set area [expr {$area + [master_area $master]}]
+  }
+  set west_x [microns [[[lindex $::partitions 0] getBBox] xMin]]
+  set east_x [microns [[[lindex $::partitions end] getBBox] xMin]]
+  set middle [expr {($west_x + $east_x) / 2.0}]
+  set x0 [expr {$middle + $low}]
+  set x1 [expr {$middle + $high}]
+  set height [snap_up [expr {$area / ($x1 - $x0) / $::middle_band_density}] 0.27]
+  set height [expr {max($height, 2.16)}]
+  set top [expr {$bottom + $height}]
+
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region {*}[lmap value [list $x0 $bottom $x1 $top] {expr {round($value * $::dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  dict for {register_name register} $registers {
+    $group addInst $register
+  }
+  puts [format "%s band %.1f %.1f %.1f %.1f um, %d registers" $name $x0 $bottom $x1 $top [dict size $registers]]
+  return $top
+}
+
+set band_top [middle_band spine {bus_*} [expr {$partition_top + $macro_halo}]]
+middle_band branch {cfg_req_* cfg_rsp_* traffic_enable} $band_top
+
+# Insert well taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Build rails and lower straps for the top's own cells
+define_pdn_grid -name core -voltage_domains Core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Build the upper mesh over the whole die
+# M6 and M8 both run east-west, so M7 straps carry the current between them. The cut pitches
+# keep the default via arrays within the V6 and V8 spacing rules.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the SRAM rails on M4 to the M5 straps
+define_pdn_grid -name sram -voltage_domains Core -macro -cells $sram_master -orient $macro_orients \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# Join the partition straps on M6 to the M7 straps
+define_pdn_grid -name partition -voltage_domains Core -macro -cells $partition_master -orient R0
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partition -layers {M7 M8}
+
+pdngen
+
+# Write the bump sites as power sources
+# Each rail has a bump every 50 um on every other one of its M9 straps. The ground bumps sit
+# half a pitch north of the power bumps.
+set sources {}
+foreach net_name {VDD VSS} shift {0.25 0.75} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        lappend straps [list [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]] \
+          [microns [$wire yMin]] [microns [$wire yMax]]]
+      }
+    }
+  }
+  set points {}
+  set first_x [lindex [lsort -real -index 0 $straps] 0 0]
+  foreach strap [lsort -real -index 0 $straps] {
+    lassign $strap x low high
+    if {round(($x - $first_x) / ($bump_pitch / 2.0)) % 2 != 0} {
+      continue
+    }
+    for {set y [expr {$shift * $bump_pitch}]} {$y < $high - 1.0} {set y [expr {$y + $bump_pitch}]} {
+      if {$y > $low + 1.0} {
+        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      }
+    }
+  }
+  lappend sources "sources.$net_name = \[[join $points {, }]\]"
+  puts "[llength $points] $net_name bumps on M9"
+}
+set handle [open [file join $build_dir bumps.toml] w]
+puts $handle "\[power\]"
+puts $handle [join $sources \n]
+close $handle

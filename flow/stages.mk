@@ -1,0 +1,85 @@
+# Physical stages
+
+.PHONY: floorplan place cts route finish abstract image check-floorplan
+
+PNR_LIBRARY := flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/tech.tcl $(LIBRARY_SETUP)
+PNR_COMMON := $(PNR_LIBRARY) flow/$(LEVEL)/setup.tcl constraints/$(LEVEL).func.sdc \
+	$(call values,FLOW_HOME PNR_VERSION)
+
+# Run one stage script in batch, with its log beside the database
+pnr_stage = @echo "$(1): $(LEVEL), log in $(BUILD)/$(1).log"; \
+	start=$$(date +%s); \
+	$(PNR_RUN) flow/stages/$(1).tcl > $(BUILD)/$(1).log 2>&1 \
+	  || { grep -aE '^ERROR' $(BUILD)/$(1).log; tail -n 20 $(BUILD)/$(1).log; exit 1; }; \
+	grep -aE '^(TIMING|UTILIZATION|WARNING: setup|== (scan enable|stitched))' $(BUILD)/$(1).log; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s"
+
+# Floorplan, ports, taps, power grid and scan flops
+FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/stages/floorplan.tcl flow/$(LEVEL)/floorplan.tcl $(PNR_COMMON)
+FLOORPLAN_RECIPE = $(call pnr_stage,floorplan)
+$(eval $(call stage,$(BUILD)/floorplan.odb,$(FLOORPLAN_INPUTS),$$(FLOORPLAN_RECIPE)))
+
+floorplan: $(BUILD)/floorplan.odb ## floorplan LEVEL, place its ports, taps and grid, and swap in scan flops
+
+# Placement with scan chains
+PLACE_INPUTS := $(BUILD)/floorplan.odb flow/stages/place.tcl $(PNR_COMMON)
+PLACE_RECIPE = $(call pnr_stage,place)
+$(eval $(call stage,$(BUILD)/place.odb,$(PLACE_INPUTS),$$(PLACE_RECIPE)))
+
+$(BUILD)/place.def $(BUILD)/place.v $(BUILD)/scan_chains.txt: $(BUILD)/place.odb ;
+
+place: $(BUILD)/place.odb ## place LEVEL, stitch its scan chains and time it at SS
+
+# Clock tree, routing and finishing
+CTS_INPUTS := $(BUILD)/place.odb flow/stages/cts.tcl flow/$(LEVEL)/clock.tcl $(PNR_COMMON)
+CTS_RECIPE = $(call pnr_stage,cts)
+$(eval $(call stage,$(BUILD)/cts.odb,$(CTS_INPUTS),$$(CTS_RECIPE)))
+
+cts: $(BUILD)/cts.odb ## build the clock tree of LEVEL
+
+ROUTE_INPUTS := $(BUILD)/cts.odb flow/stages/route.tcl $(PNR_COMMON)
+ROUTE_RECIPE = $(call pnr_stage,route)
+$(eval $(call stage,$(BUILD)/route.odb,$(ROUTE_INPUTS),$$(ROUTE_RECIPE)))
+
+route: $(BUILD)/route.odb ## route LEVEL
+
+FINISH_INPUTS := $(BUILD)/route.odb flow/stages/finish.tcl flow/$(LEVEL)/eco.tcl $(PNR_COMMON)
+FINISH_RECIPE = $(call pnr_stage,finish)
+$(eval $(call stage,$(BUILD)/finish.odb,$(FINISH_INPUTS),$$(FINISH_RECIPE)))
+
+finish: $(BUILD)/finish.odb ## apply the ECO and fill LEVEL
+
+# Abstract for the level above
+# Each corner's timing view is written in a session of its own.
+ABSTRACT_STAGE ?= place
+ABSTRACT := $(BUILD)/abstract/$(LEVEL).lef
+ABSTRACT_INPUTS := $(BUILD)/$(ABSTRACT_STAGE).odb flow/stages/abstract.tcl $(PNR_COMMON) \
+	$(call values,ABSTRACT_STAGE)
+ABSTRACT_RECIPE = @for corner in SS FF; do \
+	  echo "abstract: $(LEVEL) $$corner from $(ABSTRACT_STAGE), log in $(BUILD)/abstract_$$corner.log"; \
+	  CORNER=$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PNR_RUN) flow/stages/abstract.tcl \
+	    > $(BUILD)/abstract_$$corner.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/abstract_$$corner.log; exit 1; }; \
+	done; \
+	ls $(BUILD)/abstract
+$(eval $(call stage,$(ABSTRACT),$(ABSTRACT_INPUTS),$$(ABSTRACT_RECIPE)))
+
+abstract: $(ABSTRACT) ## write the LEF and the SS and FF timing views of LEVEL from ABSTRACT_STAGE (place)
+
+# Picture of the placed layout
+IMAGE := doc/images/$(LEVEL)_placed.png
+$(IMAGE): $(BUILD)/place.def scripts/layout_image.tcl
+	@echo "image: $(LEVEL) from $(BUILD)/place.def"
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place.def IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/image.log; exit 1; }
+	@tail -n 1 $(BUILD)/image.log
+
+image: $(IMAGE) ## draw the placed layout of LEVEL into doc/images
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(BUILD)/place.def $(BUILD)/scan_chains.txt ## hold the placed LEVEL to the floorplan and scan targets
+	@$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|floorplan check)' $(BUILD)/check_floorplan.log; \
+	exit $$status

@@ -1,0 +1,49 @@
+# Placement stage
+
+source [file join [file dirname [info script]] .. lib stage.tcl]
+source [file join $flow_root flow lib scan.tcl]
+
+# Load the floorplan
+read_views $slow_corner
+read_stage floorplan
+apply_tech
+read_mode_constraints $main_mode
+check_macros
+check_supplies
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains by location
+stitch_scan_chains [file join $build_dir scan_chains.txt]
+
+# Place the chain nets again
+global_placement -incremental -timing_driven -density $place_density
+
+# Repair slew, load and fanout
+# The scan enable is held by case analysis in this mode, and its port net gets a buffer tree only
+# with -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports
+report_scan_enable_tree
+
+# Legalize
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "placement is not legal: $message"
+}
+
+# Check and report
+estimate_parasitics -placement
+check_constraints place
+check_macros
+check_supplies
+report_cell_counts place
+set wns [report_stage_timing place]
+if {$wns < $place_setup_target} {
+  puts "WARNING: setup WNS $wns is below the placement target of $place_setup_target"
+}
+
+# Save the database and netlist
+save_stage place
+write_verilog -remove_cells [list $tap_master] [file join $build_dir place.v]
