@@ -44,16 +44,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=delays",
+      "+test=workload +seed=1",
+      "+test=delays +seed=2",
       "+test=reads +seed=3",
-      "+test=templates",
+      "+test=templates +seed=4",
       "+test=lanes +seed=5",
-      "+test=misalign",
-      "+test=spaces",
-      "+test=reset +seed=7",
-      "+test=registers",
-      "+test=saturate"
+      "+test=misalign +seed=6",
+      "+test=spaces +seed=7",
+      "+test=reset +seed=8",
+      "+test=registers +seed=9",
+      "+test=saturate +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

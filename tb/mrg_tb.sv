@@ -1,0 +1,1005 @@
+// Top-level testbench
+`timescale 1ps/1ps
+
+module mrg_tb;
+  import mrg_ref_pkg::*;
+
+  logic          clk;
+  logic          rst_n;
+  logic          scan_en;
+  logic [37:0]   scan_in;
+  wire  [37:0]   scan_out;
+  logic [11:0]   reply_valid;
+  logic [11:0]   reply_hit;
+  logic [71:0]   reply_tag;
+  logic [95:0]   reply_ptr;
+  logic [359:0]  reply_data;
+  logic          cfg_in_valid;
+  logic [63:0]   cfg_in_data;
+  wire           cfg_in_ready;
+  wire           cfg_out_valid;
+  wire  [63:0]   cfg_out_data;
+  logic          cfg_out_ready;
+  wire  [3071:0] insn_word;
+
+  mrg_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .reply_valid   (reply_valid),
+    .reply_hit     (reply_hit),
+    .reply_tag     (reply_tag),
+    .reply_ptr     (reply_ptr),
+    .reply_data    (reply_data),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_ready (cfg_out_ready),
+    .insn_word     (insn_word)
+  );
+
+  mrg_ref       model;
+  random_source rng;
+
+  // Run settings
+  string  test_name;
+  int     seed;
+  bit     trace;
+  real    period_ns;
+  int     period_ps;
+  int     high_ps;
+  int     low_ps;
+  int     sample_ps;
+  longint cycle;
+  longint cycle_limit;
+
+  // Host side of the configuration lanes
+  logic [63:0] host_queue [$];
+  bit          host_hold;
+  bit          host_taken;
+  int          host_gap_percent;
+  int          ready_percent;
+  int          ready_burst;
+  int          ready_left;
+  bit          ready_level;
+  bit          in_fire;
+  bit          out_fire;
+
+  // Reset windows in which the configuration lanes must be quiet
+  bit          reset_level;
+  longint      quiet_from;
+  longint      quiet_to;
+  longint      first_word_deadline;
+
+  // Reply generator
+  bit          traffic;
+  int          latency [CLUSTERS];
+  int          delay_now [CLUSTERS];
+  int          valid_percent;
+  int          lookup_percent;
+  int          hit_percent;
+  int          corrupt_percent;
+  int          ptr_low;
+  int          ptr_high;
+  bit          ptr_sweep;
+  bit          distinct_tags;
+  bit          lookup_valid [256];
+
+  // Figures
+  bit          measuring;
+  longint      measured_cycles;
+  longint      measured_words;
+  bit          timing_latency;
+  int          worst_latency;
+
+  // Clock, sampling and the reference model
+
+  event cycle_done;
+
+  // One process runs the clock, so that the checks are built once
+  initial begin
+    #1;
+    forever begin
+      drive_inputs();
+      #(low_ps - sample_ps - 1);
+      sample_edge();
+      #(sample_ps);
+      clk = 1'b1;
+      model.step(cycle, rst_n, reply_valid, reply_hit, reply_tag, reply_ptr, reply_data, in_fire, cfg_in_data);
+      after_edge();
+      #(high_ps);
+      clk = 1'b0;
+      cycle++;
+      if (cycle > cycle_limit) begin
+        model.fail($sformatf("watchdog: run still going at cycle %0d", cycle));
+        finish_run();
+      end
+      -> cycle_done;
+      #1;
+    end
+  end
+
+  task automatic tick();
+    @(cycle_done);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) tick();
+  endtask
+
+  // Sample what the flops see at the coming edge
+  task automatic sample_edge();
+    if (cycle > 0) begin
+      model.check_words(cycle - 1, insn_word);
+      check_quiet(cycle - 1);
+      measure(cycle - 1);
+    end
+    in_fire = cfg_in_valid && cfg_in_ready;
+    out_fire = cfg_out_valid && cfg_out_ready;
+    if (out_fire) model.check_response(cycle, cfg_out_data);
+    if (trace)
+      $display("T %0d %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle, rst_n, reply_valid, reply_hit, reply_tag,
+               reply_ptr, reply_data, cfg_in_valid, cfg_in_ready, cfg_in_data, cfg_out_valid, cfg_out_ready,
+               cfg_out_data, insn_word);
+  endtask
+
+  task automatic after_edge();
+    if (in_fire) begin
+      void'(host_queue.pop_front());
+      host_taken = 1;
+      if (first_word_deadline >= 0) begin
+        if (cycle > first_word_deadline)
+          model.fail($sformatf("cycle %0d: first word after reset taken later than cycle %0d", cycle,
+                               first_word_deadline));
+        first_word_deadline = -1;
+      end
+    end
+    if (first_word_deadline >= 0 && cycle >= first_word_deadline) begin
+      model.fail($sformatf("cycle %0d: first word after reset not taken", cycle));
+      first_word_deadline = -1;
+    end
+  endtask
+
+  // Outputs stay quiet while any level is in reset
+  task automatic check_quiet(longint k);
+    if (k >= quiet_from && k <= quiet_to) begin
+      if (cfg_in_ready !== 1'b0)
+        model.fail($sformatf("cycle %0d: cfg_in_ready high during reset", k));
+      if (cfg_out_valid !== 1'b0)
+        model.fail($sformatf("cycle %0d: cfg_out_valid high during reset", k));
+    end
+  endtask
+
+  // Count words and the latency of every hit lane. A reply sampled at edge t was on the port from edge t - 1.
+  task automatic measure(longint k);
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [191:0] seen;
+      seen = insn_word[192 * s +: 192];
+      if (!seen[184]) continue;
+      if (measuring) measured_words++;
+      if (!timing_latency) continue;
+      for (int j = 0; j < 4; j++) begin
+        logic [29:0] data;
+        int cluster;
+        int sent;
+        int elapsed;
+        if (!seen[185 + j]) continue;
+        data = seen[64 + 30 * j +: 30];
+        cluster = int'(data[29:26]);
+        sent = int'(data[25:12]);
+        if (cluster >= CLUSTERS) continue;
+        elapsed = int'((k + 1 - longint'(sent)) & 16383) - delay_now[cluster];
+        if (elapsed > worst_latency) worst_latency = elapsed;
+      end
+    end
+    if (measuring) measured_cycles++;
+  endtask
+
+  // Inputs for the coming edge
+  task automatic drive_inputs();
+    if (rst_n !== reset_level) begin
+      if (!reset_level) begin
+        quiet_from = cycle + 3;
+        quiet_to = 64'sh3fff_ffff_ffff_ffff;
+      end
+      else begin
+        quiet_to = cycle + 1;
+        if (host_queue.size() != 0) first_word_deadline = cycle + 8;
+      end
+    end
+    rst_n = reset_level;
+
+    if (host_taken) cfg_in_valid = 1'b0;
+    host_taken = 0;
+    if (!cfg_in_valid) begin
+      cfg_in_data = rng.next();
+      if (host_queue.size() != 0 && !host_hold && !rng.chance(host_gap_percent)) begin
+        cfg_in_valid = 1'b1;
+        cfg_in_data = host_queue[0];
+      end
+    end
+
+    if (ready_left == 0) begin
+      ready_level = rng.chance(ready_percent);
+      ready_left = 1 + rng.below(ready_burst);
+    end
+    ready_left--;
+    cfg_out_ready = ready_level;
+
+    drive_replies();
+  endtask
+
+  // Reply data carries the cluster and the sampling edge for the latency figure
+  task automatic drive_replies();
+    int index;
+    index = int'(cycle & 255);
+    lookup_valid[index] = rng.chance(lookup_percent);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      longint lookup;
+      logic [5:0] tag;
+      logic [7:0] pointer;
+      lookup = cycle - latency[c];
+      tag = 6'(lookup);
+      if (distinct_tags) tag = 6'(lookup + c);
+      if (rng.chance(corrupt_percent)) tag = tag ^ 6'(1 + rng.below(63));
+      pointer = ptr_sweep ? 8'(lookup) : 8'(ptr_low + rng.below(ptr_high - ptr_low + 1));
+      reply_valid[c] = traffic && lookup >= 0 && lookup_valid[int'(lookup & 255)] && rng.chance(valid_percent);
+      reply_hit[c] = rng.chance(hit_percent);
+      reply_tag[6 * c +: 6] = tag;
+      reply_ptr[8 * c +: 8] = pointer;
+      reply_data[30 * c +: 30] = {4'(c), 14'(cycle), 12'(rng.next())};
+    end
+  endtask
+
+  task automatic phase(string text);
+    $display("cycle %0d: %s", cycle, text);
+  endtask
+
+  // Configuration packets
+
+  task automatic send(logic [63:0] word);
+    host_queue.push_back(word);
+  endtask
+
+  task automatic write_registers(int target, int address, logic [63:0] values [$]);
+    send(header(OP_WRITE, target, address, values.size() - 1));
+    foreach (values[n]) send(values[n]);
+  endtask
+
+  task automatic write_one(int target, int address, logic [63:0] value);
+    send(header(OP_WRITE, target, address, 0));
+    send(value);
+  endtask
+
+  task automatic read_registers(int target, int address, int words);
+    send(header(OP_READ, target, address, words - 1));
+  endtask
+
+  task automatic write_templates(int part, int address, logic [63:0] values [$]);
+    send(header(OP_TEMPLATE, part, address, values.size() - 1));
+    foreach (values[n]) send(values[n]);
+  endtask
+
+  task automatic set_traffic(bit enable);
+    write_one(TARGET_TOP, ADDR_CONTROL, {63'd0, enable});
+  endtask
+
+  // Wait until every queued word has been taken
+  task automatic flush();
+    longint limit;
+    limit = cycle + 20000;
+    while (host_queue.size() != 0 || (cfg_in_valid && !host_taken)) begin
+      tick();
+      if (cycle > limit) begin
+        model.fail($sformatf("cycle %0d: configuration words not taken", cycle));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Wait until every read has been answered
+  task automatic collect();
+    longint limit;
+    flush();
+    limit = cycle + 20000;
+    while (model.outstanding() != 0) begin
+      tick();
+      if (cycle > limit) begin
+        model.fail($sformatf("cycle %0d: %0d read responses missing", cycle, model.outstanding()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Let every lookup in flight leave the partitions
+  task automatic drain();
+    flush();
+    cycles(48);
+  endtask
+
+  // Delays and the cluster latencies that line replies up
+  task automatic set_delays(int delays [CLUSTERS]);
+    logic [63:0] values [$];
+    int longest;
+    longest = 0;
+    foreach (delays[c]) if (delays[c] > longest) longest = delays[c];
+    foreach (delays[c]) begin
+      values.push_back(64'(delays[c] - 1));
+      delay_now[c] = delays[c] - 1;
+      latency[c] = longest - delays[c];
+    end
+    write_registers(TARGET_TOP, ADDR_DELAY, values);
+  endtask
+
+  task automatic configure_lanes(int part, int select_limit, int pointer_limit);
+    logic [63:0] lanes [$];
+    logic [63:0] slots [$];
+    for (int i = 0; i < LANES; i++)
+      lanes.push_back(lane_word(rng.below(select_limit), rng.below(pointer_limit), 30'(rng.next())));
+    for (int s = 0; s < 4; s++) slots.push_back(64'(rng.below(16)));
+    write_registers(part, ADDR_LANE, lanes);
+    write_registers(part, ADDR_SLOT, slots);
+  endtask
+
+  task automatic load_templates(int entries);
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int s = 0; s < 4; s++) begin
+        logic [63:0] values [$];
+        for (int e = 0; e < entries; e++) values.push_back(rng.next());
+        write_templates(p, s * ENTRIES, values);
+      end
+  endtask
+
+  task automatic traffic_mix(int valid, int lookup, int hit, int corrupt);
+    valid_percent = valid;
+    lookup_percent = lookup;
+    hit_percent = hit;
+    corrupt_percent = corrupt;
+  endtask
+
+  task automatic read_everything();
+    read_registers(TARGET_TOP, 0, 'h12);
+    for (int p = 0; p < PARTITIONS; p++) read_registers(p, 0, 'h30);
+  endtask
+
+  task automatic apply_reset(int length);
+    host_hold = 1;
+    reset_level = 0;
+    cycles(length);
+    reset_level = 1;
+    host_hold = 0;
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int delays [CLUSTERS];
+    phase("workload: configure delays, lanes and templates");
+    foreach (delays[c]) delays[c] = 1 + rng.below(25);
+    delays[rng.below(CLUSTERS)] = 1;
+    set_delays(delays);
+    for (int p = 0; p < PARTITIONS; p++) configure_lanes(p, LANE_SPAN, 16);
+    load_templates(16);
+    flush();
+
+    phase("workload: sustained traffic on all 16 slots");
+    traffic_mix(100, 100, 75, 3);
+    ptr_low = 0;
+    ptr_high = 15;
+    traffic = 1;
+    set_traffic(1);
+    flush();
+    cycles(48);
+    timing_latency = 1;
+    measuring = 1;
+    cycles(2000);
+    measuring = 0;
+    timing_latency = 0;
+
+    phase("workload: stop and read the counters");
+    set_traffic(0);
+    drain();
+    traffic = 0;
+    for (int p = 0; p < PARTITIONS; p++) read_registers(p, ADDR_ERRORS, LANES);
+    read_registers(TARGET_TOP, ADDR_CONTROL, 2);
+    collect();
+
+    $display("FIGURE words_per_cycle %0.3f", real'(measured_words) / real'(measured_cycles));
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (measured_words != 16 * measured_cycles)
+      model.fail($sformatf("%0d words in %0d cycles, expected 16 a cycle", measured_words, measured_cycles));
+    if (worst_latency > 9) model.fail($sformatf("latency %0d cycles over the limit of 9", worst_latency));
+  endtask
+
+  task automatic run_delays();
+    int delays [CLUSTERS];
+    phase("delays: D of 1 on every cluster");
+    for (int p = 0; p < PARTITIONS; p++) configure_lanes(p, 16, 16);
+    load_templates(16);
+    foreach (delays[c]) delays[c] = 1;
+    set_delays(delays);
+    traffic_mix(85, 90, 60, 2);
+    ptr_low = 0;
+    ptr_high = 31;
+    traffic = 1;
+    set_traffic(1);
+    flush();
+    timing_latency = 1;
+    cycles(200);
+    timing_latency = 0;
+
+    phase("delays: stop, change to D of 32, restart");
+    set_traffic(0);
+    drain();
+    foreach (delays[c]) delays[c] = 32;
+    set_delays(delays);
+    set_traffic(1);
+    flush();
+    timing_latency = 1;
+    cycles(200);
+    timing_latency = 0;
+
+    phase("delays: stop, mixed D from 1 to 32, restart");
+    set_traffic(0);
+    drain();
+    foreach (delays[c]) delays[c] = 1 + rng.below(32);
+    delays[0] = 1;
+    delays[1] = 32;
+    set_delays(delays);
+    set_traffic(1);
+    flush();
+    timing_latency = 1;
+    cycles(200);
+    timing_latency = 0;
+
+    phase("delays: rewrite one delay with traffic running");
+    write_one(TARGET_TOP, ADDR_DELAY + 5, 64'(delay_now[5]));
+    flush();
+    cycles(80);
+
+    phase("delays: stop and read back");
+    set_traffic(0);
+    drain();
+    traffic = 0;
+    read_registers(TARGET_TOP, ADDR_DELAY, 'h12);
+    collect();
+    if (worst_latency != 8) model.fail($sformatf("latency %0d cycles, expected 8", worst_latency));
+    $display("latency with the delay beyond 1 removed: %0d cycles", worst_latency);
+  endtask
+
+  task automatic run_reads();
+    int delays [CLUSTERS];
+    phase("reads: traffic with tag errors and cfg_out_ready at random");
+    foreach (delays[c]) delays[c] = 1 + rng.below(8);
+    set_delays(delays);
+    for (int p = 0; p < PARTITIONS; p++) configure_lanes(p, 16, 8);
+    traffic_mix(90, 95, 70, 8);
+    ptr_low = 0;
+    ptr_high = 255;
+    traffic = 1;
+    set_traffic(1);
+    ready_percent = 35;
+    ready_burst = 24;
+    host_gap_percent = 20;
+    collect();
+
+    phase("reads: back-to-back multi-word reads of every target");
+    for (int n = 0; n < 60; n++) begin
+      int choice;
+      int part;
+      choice = rng.below(6);
+      part = rng.below(PARTITIONS);
+      case (choice)
+        0: read_registers(TARGET_TOP, rng.below(20), 1 + rng.below(20));
+        1: read_registers(part, rng.below('h30), 1 + rng.below(48));
+        2: read_registers(part, ADDR_ERRORS, LANES);
+        3: begin
+          int lane;
+          lane = rng.below(LANES);
+          write_one(part, ADDR_LANE + lane, lane_word(rng.below(16), rng.below(8), 30'(rng.next())));
+          read_registers(part, ADDR_LANE + lane, 1);
+        end
+        4: begin
+          read_registers(5 + rng.below(3), rng.below(64), 1 + rng.below(4));
+          read_registers(TARGET_TOP, ADDR_CONTROL, 2);
+        end
+        default: begin
+          read_registers(part, ADDR_SLOT, 4);
+          write_one(part, ADDR_SLOT + rng.below(4), 64'(rng.below(16)));
+          read_registers(part, ADDR_SLOT, 4);
+          read_registers(TARGET_TOP, ADDR_DELAY, CLUSTERS);
+        end
+      endcase
+      if (rng.chance(30)) cycles(rng.below(40));
+    end
+    collect();
+
+    phase("reads: hold cfg_out_ready low through a long read");
+    ready_percent = 0;
+    read_everything();
+    cycles(300);
+    if (host_queue.size() == 0)
+      model.fail("cfg_in never stalled while cfg_out_ready was held low");
+    ready_percent = 100;
+    collect();
+
+    phase("reads: stop traffic and read every register");
+    set_traffic(0);
+    drain();
+    traffic = 0;
+    ready_percent = 50;
+    ready_burst = 4;
+    read_everything();
+    collect();
+    ready_percent = 100;
+    ready_burst = 1;
+  endtask
+
+  task automatic run_templates();
+    int delays [CLUSTERS];
+    int seen;
+    phase("templates: traffic before any template is loaded");
+    foreach (delays[c]) delays[c] = 1 + rng.below(32);
+    set_delays(delays);
+    for (int p = 0; p < PARTITIONS; p++) configure_lanes(p, LANE_SPAN, 256);
+    traffic_mix(100, 100, 100, 0);
+    ptr_sweep = 1;
+    traffic = 1;
+    set_traffic(1);
+    flush();
+    cycles(100);
+
+    phase("templates: stop and load every template word in back-to-back packets");
+    set_traffic(0);
+    load_templates(ENTRIES);
+    set_traffic(1);
+    flush();
+
+    phase("templates: sweep every entry of every slot through the words");
+    model.forget_seen();
+    cycles(300);
+    seen = model.templates_seen();
+    $display("template words checked through the words: %0d of %0d", seen, SLOTS * ENTRIES);
+    if (seen != SLOTS * ENTRIES) model.fail($sformatf("only %0d template words reached the words", seen));
+
+    phase("templates: template writes with traffic running are refused");
+    begin
+      logic [63:0] values [$];
+      for (int e = 0; e < 8; e++) values.push_back(rng.next());
+      write_templates(1, ENTRIES + 0, values);
+      write_templates(3, 3 * ENTRIES + 200, values);
+    end
+    read_registers(TARGET_TOP, ADDR_CONTROL, 2);
+    collect();
+    cycles(300);
+    write_one(TARGET_TOP, ADDR_REFUSED, 64'd0);
+    read_registers(TARGET_TOP, ADDR_REFUSED, 1);
+
+    phase("templates: stop");
+    set_traffic(0);
+    drain();
+    traffic = 0;
+    collect();
+  endtask
+
+  task automatic run_lanes();
+    int delays [CLUSTERS];
+    phase("lanes: full traffic");
+    foreach (delays[c]) delays[c] = 1 + rng.below(16);
+    set_delays(delays);
+    for (int p = 0; p < PARTITIONS; p++) configure_lanes(p, LANE_SPAN, 16);
+    load_templates(16);
+    traffic_mix(100, 100, 70, 6);
+    ptr_low = 0;
+    ptr_high = 15;
+    traffic = 1;
+    set_traffic(1);
+    flush();
+    cycles(40);
+
+    phase("lanes: rewrite lane and slot registers during traffic");
+    for (int n = 0; n < 200; n++) begin
+      int part;
+      int choice;
+      part = rng.below(PARTITIONS);
+      choice = rng.below(10);
+      if (choice < 6) begin
+        logic [63:0] values [$];
+        int first;
+        int words;
+        first = rng.below(LANES);
+        words = 1 + rng.below(3);
+        for (int i = 0; i < words; i++)
+          values.push_back(lane_word(rng.below(choice == 0 ? 16 : LANE_SPAN), rng.below(16), 30'(rng.next())));
+        write_registers(part, (ADDR_LANE + first) % LANES, values);
+      end
+      else if (choice < 8) begin
+        write_one(part, ADDR_SLOT + rng.below(4), 64'(rng.below(16)));
+      end
+      else begin
+        write_one(part, ADDR_ERRORS + rng.below(LANES), rng.next());
+      end
+      cycles(rng.below(10));
+    end
+    flush();
+    cycles(20);
+
+    phase("lanes: stop and read every register");
+    set_traffic(0);
+    drain();
+    traffic = 0;
+    read_everything();
+    collect();
+  endtask
+
+  task automatic run_misalign();
+    int delays [CLUSTERS];
+    logic [63:0] lanes [$];
+    logic [63:0] slots [$];
+    phase("misalign: cluster 0 one cycle late, lanes 0 to 3 on clusters 0 to 3");
+    foreach (delays[c]) delays[c] = 2 + rng.below(20);
+    set_delays(delays);
+    write_one(TARGET_TOP, ADDR_DELAY, 64'(delay_now[0] + 1));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      lanes.delete();
+      slots.delete();
+      for (int i = 0; i < LANES; i++) begin
+        int select;
+        select = 0;
+        if (i >= 4)
+          do select = rng.below(LANE_SPAN); while ((i + select) % CLUSTERS == 0);
+        lanes.push_back(lane_word(select, rng.below(16), 30'(rng.next())));
+      end
+      slots.push_back(64'd0);
+      for (int s = 1; s < 4; s++) slots.push_back(64'(1 + rng.below(CLUSTERS - 1)));
+      write_registers(p, ADDR_LANE, lanes);
+      write_registers(p, ADDR_SLOT, slots);
+    end
+    load_templates(16);
+    traffic_mix(100, 100, 80, 0);
+    ptr_low = 0;
+    ptr_high = 15;
+    traffic = 1;
+    set_traffic(1);
+    flush();
+    cycles(400);
+
+    phase("misalign: stop and read the counters");
+    set_traffic(0);
+    drain();
+    traffic = 0;
+    for (int p = 0; p < PARTITIONS; p++) read_registers(p, ADDR_ERRORS, LANES);
+    collect();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int i = 0; i < LANES; i++)
+        if (model.counter(p, i) != 0 && (i + int'(model.select[p][i])) % CLUSTERS != 0)
+          model.fail($sformatf("partition %0d lane %0d counts errors without selecting cluster 0", p, i));
+    for (int p = 0; p < PARTITIONS; p++)
+      if (model.counter(p, 0) < 300) model.fail($sformatf("partition %0d lane 0 counted only %0d errors", p,
+                                                          model.counter(p, 0)));
+    $display("errors on lane 0 of each partition: %0d %0d %0d %0d", model.counter(0, 0), model.counter(1, 0),
+             model.counter(2, 0), model.counter(3, 0));
+  endtask
+
+  task automatic run_spaces();
+    logic [63:0] values [$];
+    int delays [CLUSTERS];
+    phase("spaces: lane register and template word at address 0");
+    foreach (delays[c]) delays[c] = 1;
+    set_delays(delays);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [63:0] lanes [$];
+      for (int i = 0; i < LANES; i++) lanes.push_back(lane_word(i < 4 || i >= 12 ? 0 : 12, 16, 30'(rng.next())));
+      write_registers(p, ADDR_LANE, lanes);
+      write_registers(p, ADDR_SLOT, {64'd0, 64'd0, 64'd0, 64'd0});
+      values.delete();
+      values.push_back(rng.next());
+      write_templates(p, 0, values);
+      write_one(p, ADDR_LANE, lane_word(0, 16, 30'(rng.next())));
+      values.delete();
+      for (int e = 0; e < 17; e++) values.push_back(rng.next());
+      write_templates(p, 0, values);
+      write_one(p, ADDR_LANE, lane_word(0, 16, 30'(rng.next())));
+    end
+    for (int p = 0; p < PARTITIONS; p++) read_registers(p, ADDR_LANE, 1);
+
+    phase("spaces: register writes above the register space leave templates alone");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      write_registers(p, 'h400, {rng.next(), rng.next()});
+      write_registers(p, 'h410, {rng.next(), rng.next()});
+      read_registers(p, 'h400, 2);
+      read_registers(p, ADDR_SLOT, 1);
+    end
+
+    phase("spaces: template address wraps at 1024, register address at 2048");
+    values.delete();
+    for (int e = 0; e < 3; e++) values.push_back(rng.next());
+    write_templates(2, 1023, values);
+    write_registers(2, 2047, {rng.next(), lane_word(0, 1, 30'(rng.next()))});
+    read_registers(2, 2047, 3);
+    read_registers(TARGET_TOP, 2047, 2);
+    collect();
+
+    phase("spaces: words at pointers 0, 1, 16 and 255");
+    traffic_mix(100, 100, 50, 0);
+    ptr_low = 0;
+    ptr_high = 1;
+    traffic = 1;
+    set_traffic(1);
+    flush();
+    cycles(100);
+    ptr_low = 255;
+    ptr_high = 255;
+    cycles(60);
+    set_traffic(0);
+    drain();
+    traffic = 0;
+    $display("template words checked through the words: %0d", model.templates_seen());
+    if (model.templates_seen() < 12) model.fail("template words at the low addresses not seen in the words");
+  endtask
+
+  task automatic run_reset();
+    int delays [CLUSTERS];
+    int length;
+    phase("reset: traffic with reads waiting");
+    foreach (delays[c]) delays[c] = 1 + rng.below(12);
+    set_delays(delays);
+    for (int p = 0; p < PARTITIONS; p++) configure_lanes(p, LANE_SPAN, 16);
+    load_templates(16);
+    traffic_mix(100, 100, 70, 5);
+    ptr_low = 0;
+    ptr_high = 15;
+    traffic = 1;
+    set_traffic(1);
+    collect();
+    cycles(60);
+    ready_percent = 0;
+    read_everything();
+    cycles(30 + rng.below(20));
+
+    length = 8 + rng.below(8);
+    phase($sformatf("reset: rst_n low for %0d cycles in mid-traffic, a read held on cfg_in", length));
+    while (host_queue.size() > (cfg_in_valid && !host_taken ? 1 : 0)) void'(host_queue.pop_back());
+    apply_reset(length);
+
+    phase("reset: read and configure from the first cycle after reset");
+    ready_percent = 100;
+    read_registers(TARGET_TOP, 0, 'h12);
+    read_registers(1, 0, 'h30);
+    set_delays(delays);
+    for (int p = 0; p < PARTITIONS; p++) configure_lanes(p, LANE_SPAN, 16);
+    set_traffic(1);
+    collect();
+    cycles(200);
+
+    phase("reset: templates kept their words through reset");
+    $display("template words checked through the words: %0d", model.templates_seen());
+    if (model.templates_seen() < 200) model.fail("too few template words seen after reset");
+
+    length = 8;
+    phase("reset: a second reset, with a write waiting in the first cycle");
+    flush();
+    cycles(4);
+    host_hold = 1;
+    reset_level = 0;
+    cycles(length);
+    set_traffic(1);
+    reset_level = 1;
+    host_hold = 0;
+    read_registers(TARGET_TOP, ADDR_CONTROL, 1);
+    collect();
+    cycles(100);
+    set_traffic(0);
+    drain();
+    traffic = 0;
+    for (int p = 0; p < PARTITIONS; p++) read_registers(p, ADDR_ERRORS, LANES);
+    collect();
+  endtask
+
+  task automatic run_registers();
+    int delays [CLUSTERS];
+    phase("registers: every register and counter in the first cycles after reset");
+    host_hold = 1;
+    reset_level = 0;
+    cycles(10);
+    read_everything();
+    reset_level = 1;
+    host_hold = 0;
+    collect();
+
+    phase("registers: all ones into every address, then read back");
+    begin
+      logic [63:0] ones [$];
+      for (int n = 0; n < 'h30; n++) ones.push_back('1);
+      for (int p = 0; p < PARTITIONS; p++) write_registers(p, 0, ones);
+      ones.delete();
+      for (int n = 0; n < 'h14; n++) ones.push_back('1);
+      write_registers(TARGET_TOP, 0, ones);
+    end
+    read_everything();
+    collect();
+    set_traffic(0);
+
+    phase("registers: reserved operations and targets");
+    send(header(OP_RESERVED, 0, ADDR_LANE, 2));
+    send(header(OP_WRITE, TARGET_TOP, ADDR_CONTROL, 0));
+    send(64'd1);
+    send(header(OP_READ, 0, 0, 3));
+    write_registers(5, 0, {rng.next(), rng.next()});
+    write_registers(7, ADDR_CONTROL, {64'd1});
+    write_templates(TARGET_TOP, 0, {rng.next(), rng.next()});
+    write_templates(6, 0, {rng.next()});
+    read_registers(5, 0, 3);
+    read_registers(6, ADDR_CONTROL, 2);
+    read_registers(7, 'h7ff, 2);
+    read_everything();
+    collect();
+
+    phase("registers: unmapped addresses");
+    write_registers(TARGET_TOP, 'h20, {rng.next(), rng.next()});
+    write_registers(0, 'h14, {rng.next(), rng.next(), rng.next()});
+    write_registers(3, 'h30, {rng.next()});
+    read_registers(TARGET_TOP, 'h0c, 8);
+    read_registers(0, 'h14, 12);
+    read_registers(3, 'h30, 16);
+    read_registers(3, 'h3f0, 32);
+    collect();
+
+    phase("registers: counter clear in the cycle of a tag error");
+    foreach (delays[c]) delays[c] = 3;
+    set_delays(delays);
+    write_one(TARGET_TOP, ADDR_DELAY, 64'd3);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [63:0] lanes [$];
+      for (int i = 0; i < LANES; i++) lanes.push_back(lane_word(i < 4 ? 0 : 12, 0, '0));
+      write_registers(p, ADDR_LANE, lanes);
+      write_registers(p, ADDR_SLOT, {64'd1, 64'd15, 64'd15, 64'd15});
+    end
+    load_templates(1);
+    traffic_mix(100, 100, 100, 0);
+    ptr_low = 0;
+    ptr_high = 0;
+    traffic = 1;
+    set_traffic(1);
+    flush();
+    cycles(50);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      write_one(p, ADDR_ERRORS, 64'd0);
+      cycles(3 + p);
+    end
+    flush();
+    cycles(6);
+    write_one(TARGET_TOP, ADDR_CONTROL, 64'd0);
+    write_one(0, ADDR_ERRORS + 1, 64'd0);
+    drain();
+    traffic = 0;
+    for (int p = 0; p < PARTITIONS; p++) read_registers(p, ADDR_ERRORS, 4);
+    collect();
+    $display("counters after the clears: %0d %0d %0d %0d", model.counter(0, 0), model.counter(1, 0),
+             model.counter(2, 0), model.counter(3, 0));
+  endtask
+
+  task automatic run_saturate();
+    int delays [CLUSTERS];
+    phase("saturate: every lane counts a tag error in every cycle");
+    foreach (delays[c]) delays[c] = 1;
+    set_delays(delays);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [63:0] lanes [$];
+      for (int i = 0; i < LANES; i++) lanes.push_back(lane_word(0, 0, '0));
+      write_registers(p, ADDR_LANE, lanes);
+      write_registers(p, ADDR_SLOT, {64'd4, 64'd8, 64'd0, 64'd4});
+    end
+    distinct_tags = 1;
+    traffic_mix(100, 100, 50, 0);
+    ptr_low = 0;
+    ptr_high = 255;
+    traffic = 1;
+    set_traffic(1);
+    flush();
+    cycles(65540);
+    phase("saturate: read at 65,535, clear one counter");
+    for (int p = 0; p < PARTITIONS; p++) read_registers(p, ADDR_ERRORS, LANES);
+    collect();
+    write_one(2, ADDR_ERRORS + 7, 64'd0);
+    flush();
+    cycles(20);
+    set_traffic(0);
+    drain();
+    traffic = 0;
+    read_registers(2, ADDR_ERRORS, LANES);
+    collect();
+    if (model.counter(0, 0) != 16'hffff) model.fail("counter did not saturate");
+  endtask
+
+  task automatic finish_run();
+    $display("checked %0d words, %0d template fields, %0d read responses; %0d tag errors, %0d ties in the model",
+             model.words_checked, model.templates_checked, model.responses_checked, model.tag_errors, model.ties);
+    if (model.failures != 0) $display("BENCH FAIL %0d mismatches", model.failures);
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("cycles=%d", cycle_limit)) cycle_limit = 30000;
+    if (test_name == "saturate") cycle_limit = 80000;
+
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+    sample_ps = low_ps / 4;
+    $display("test %s, seed %0d, period %0d ps", test_name, seed, period_ps);
+
+    model = new();
+    rng = new(seed);
+    cycle = 0;
+    clk = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    reset_level = 1'b0;
+    quiet_from = 3;
+    quiet_to = 64'sh3fff_ffff_ffff_ffff;
+    first_word_deadline = -1;
+    cfg_in_valid = 1'b0;
+    cfg_in_data = '0;
+    cfg_out_ready = 1'b1;
+    host_hold = 0;
+    host_taken = 0;
+    host_gap_percent = 0;
+    ready_percent = 100;
+    ready_burst = 1;
+    ready_left = 0;
+    traffic = 0;
+    traffic_mix(100, 100, 50, 0);
+    ptr_low = 0;
+    ptr_high = 255;
+    ptr_sweep = 0;
+    distinct_tags = 0;
+    foreach (latency[c]) begin
+      latency[c] = 0;
+      delay_now[c] = 0;
+    end
+    foreach (lookup_valid[n]) lookup_valid[n] = 0;
+    measuring = 0;
+    measured_cycles = 0;
+    measured_words = 0;
+    timing_latency = 0;
+    worst_latency = 0;
+
+    // Reset at power-up
+    if (test_name != "registers") begin
+      phase("reset");
+      reset_level = 1'b0;
+      cycles(10);
+      reset_level = 1'b1;
+      cycles(2);
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "delays": run_delays();
+      "reads": run_reads();
+      "templates": run_templates();
+      "lanes": run_lanes();
+      "misalign": run_misalign();
+      "spaces": run_spaces();
+      "reset": run_reset();
+      "registers": run_registers();
+      "saturate": run_saturate();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    collect();
+    cycles(10);
+    finish_run();
+  end
+
+endmodule
