@@ -95,6 +95,30 @@ early: $(EARLY_DESIGN) ## run sign-off's early checks on LEVEL (EARLY_DESIGN, de
 	@test -f signoff/$(LEVEL).toml || { echo "early: signoff/$(LEVEL).toml is missing"; exit 1; }
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_DESIGN)
 
+# Bench traces against the reference model, four-state
+# Each run's trace is replayed through the Python model, and its control outputs must be known from
+# six edges after reset.
+TRACE_RUNS := workload:1 lanes:5 reset:8 registers:9 templates:4 reads:3
+trace-check: ## run bench runs four-state and check their traces against the model
+	@mkdir -p build/sim
+	@python3 scripts/bench_files.py designs/mrg_top.json > build/sim/files.f
+	@for run in $(TRACE_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; trace=build/sim/$$test.trace; \
+	  echo "trace-check: $$test, seed $$seed"; \
+	  $(SIM_RUN) -f build/sim/files.f --top mrg_tb +test=$$test +seed=$$seed +trace > $$trace 2> build/sim/$$test.log \
+	    || { tail -n 5 $$trace build/sim/$$test.log; exit 1; }; \
+	  tail -n 1 $$trace | grep -qx 'BENCH PASS' || { tail -n 5 $$trace; exit 1; }; \
+	  python3 model/check_trace.py --progress 0 $$trace || exit 1; \
+	  python3 scripts/check_reset_x.py $$trace || exit 1; \
+	done
+
+# Own checks seen to fail on bad inputs
+script-tests: ## show that the project's own checks fail on bad inputs
+	@echo "script-tests: unknown cfg_in_ready after reset"
+	@! python3 scripts/check_reset_x.py tests/cases/reset_x_unknown_ready.trace > /dev/null
+	@echo "script-tests: reference model self-test, corrupted traces included"
+	@python3 -m unittest discover -s model
+
 clean: ## remove the build of LEVEL
 	rm -rf $(BUILD)
 

@@ -173,7 +173,7 @@ def main(arguments=None):
     parser.add_argument(
         "--error-edge",
         choices=(COUNT_AT_COMPARE, COUNT_AT_MERGE, COUNT_AT_EITHER),
-        default=COUNT_AT_EITHER,
+        default=COUNT_AT_MERGE,
         help="edge at which a tag error reaches its counter",
     )
     parser.add_argument("--progress", type=int, default=10000, help="edges between progress lines, 0 for none")

@@ -72,7 +72,7 @@ PARTITION_RESET_EDGES = 3
 CONFIG_READY_EDGES = 8
 MINIMUM_RESET_EDGES = 8
 
-# Error counting edge: the tag compare edge, the merge edge one later, or either
+# Error counting edge: the merge edge by the interface, or for a study the compare edge or either
 COUNT_AT_COMPARE = "compare"
 COUNT_AT_MERGE = "merge"
 COUNT_AT_EITHER = "either"
@@ -468,7 +468,7 @@ def word_stage(previous, words):
 class Block:
     """mrg_top with its four partitions, advanced one rising edge at a time."""
 
-    def __init__(self, lane_span=LANE_SPAN, error_count_edge=COUNT_AT_EITHER, first_edge=0):
+    def __init__(self, lane_span=LANE_SPAN, error_count_edge=COUNT_AT_MERGE, first_edge=0):
         self.lane_span = lane_span
         self.count_variants = {
             COUNT_AT_COMPARE: (0,),

@@ -145,7 +145,18 @@ module mrg_tb;
       $display("T %0d %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle, rst_n, reply_valid, reply_hit, reply_tag,
                reply_ptr, reply_data, cfg_in_valid, cfg_in_ready, cfg_in_data, cfg_out_valid, cfg_out_ready,
                cfg_out_data, insn_word);
+    if (trace)
+      $display("C %0d %b %b %b", cycle, cfg_in_ready, cfg_out_valid, word_valid_bits());
   endtask
+
+  // Gather the valid bit of every slot's word
+  function automatic logic [15:0] word_valid_bits();
+    logic [15:0] bits;
+    for (int slot = 0; slot < 16; slot++) begin
+      bits[slot] = insn_word[192 * slot + 184];
+    end
+    return bits;
+  endfunction
 
   task automatic after_edge();
     if (in_fire) begin

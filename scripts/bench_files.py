@@ -1,0 +1,16 @@
+#!/usr/bin/env python3
+# Bench file list from a design description
+
+import json
+import os
+import sys
+
+# Print the RTL, the SRAM models, the kit's sequential cells and the bench, one a line
+design = json.load(open(sys.argv[1]))
+flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+cells = os.path.join(flow_home, "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+files = design["files"] + ["sim/fakeram_256x64.v", "sim/fakeregfile_32x46.v", cells] + design["bench"]["files"]
+for name in files:
+    if not os.path.exists(name):
+        sys.exit(f"bench_files: {name} is missing")
+    print(name)
