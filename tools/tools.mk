@@ -16,3 +16,10 @@ SIM_RUN = poppy sim
 # Equivalence, one job file
 EQUIV_RUN = eqcheck --config
 EQUIV_VERSION = $(shell eqcheck --version)
+
+# Tools that the build needs on PATH
+check-tools: ## check that the synthesis, layout, simulation and equivalence tools are installed
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	  echo "check-tools: $$tool found"; \
+	done
