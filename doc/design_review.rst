@@ -108,7 +108,8 @@ Changes since the review
 
 Two fixes were built differently from the reviewed plan, because the top's
 synthesized flop count left too little room in its six scan chains of 500
-flops. They have not yet had a review of their own.
+flops. The changed plan was reviewed in the same way as the first one, by a
+reviewer who had no part in it, and its findings follow the changes.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +139,28 @@ flops. They have not yet had a review of their own.
        payload, like the spine. No wire is longer than about 335 um.
      - Placed and routed timing of the top, with no configuration path among
        the worst 100
+   * - DR-13
+     - A read of a reserved target sets no partition valid, so no response
+       would ever free the single response register, and ``cfg_in_ready``
+       would stay low until reset.
+     - medium
+     - A read of the top or of a reserved target is answered at once with
+       its value or 0, and the interface specification says so.
+     - ``+test=reads`` and ``+test=registers``, which read reserved targets
+       back to back with partition reads
+   * - DR-14
+     - The interface specification let the next read issue once the last
+       response was on ``cfg_out``. With ``cfg_out_ready`` held low, the
+       second response would arrive while the first still waits.
+     - low
+     - The next read waits until the last response has been taken, and the
+       host must take ``cfg_out`` words without waiting for ``cfg_in``.
+     - ``+test=reads``, which holds ``cfg_out_ready`` low through a 210-word
+       read
+   * - DR-15
+     - The spare latency cycle, kept for a second spine stage, adds 552 flops
+       that the top's six chains cannot hold.
+     - low
+     - None needed now. The specification notes that such a stage needs a
+       seventh top chain and one more traffic-enable register.
+     - Placed timing of the top, aligned register to spine register

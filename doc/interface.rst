@@ -264,7 +264,11 @@ Read responses
 Each read returns one 64-bit word on ``cfg_out``, in the order of the reads,
 across packets and targets. ``cfg_out_valid`` stays 1 and ``cfg_out_data``
 stays unchanged until the word is taken. Reads are issued one at a time, and
-the next read waits until the response of the last one is on ``cfg_out``. A read returns the register value with every
+the next read waits until the response of the last one has been taken from
+``cfg_out``. A read of the top or of a reserved target is answered at once.
+Take ``cfg_out`` words without waiting for ``cfg_in`` to accept more words,
+because the second read of a packet already waits for the first response to
+be taken. A read returns the register value with every
 earlier write in the packet stream applied. Responses are never lost or
 reordered, whatever ``cfg_out_ready`` does. The block holds ``cfg_in_ready``
 low while it cannot reserve an entry for the next response, so a host that

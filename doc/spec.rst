@@ -518,7 +518,7 @@ partition's share add up to 915 ps. On ``insn_word`` they add up to the
      - 535 ps, pin to decoder register
    * - ``cfg_out_*`` out of the top
      - output 380 ps
-     - 535 ps, FIFO register to pin
+     - 535 ps, response register to pin
      - outside the block
    * - ``insn_word`` out of the top
      - output 380 ps
@@ -596,7 +596,10 @@ Latency and throughput
 A lookup reaches ``insn_word`` 7 + D cycles after its reply is on the ports,
 so a reply at the minimum delay of 1 takes 8 cycles against the limit of 9.
 The spare cycle is kept for a second spine stage, should placed timing need
-one. Each of the 16 slots can send one word per cycle and nothing stalls,
+one. Note that such a stage adds 552 flops to the top's 2,903, which needs a
+seventh top scan chain and one more register on the traffic enable's way to
+the partitions. The aligned-to-spine path has about 600 ps of slack on paper,
+so the stage is not expected to be needed. Each of the 16 slots can send one word per cycle and nothing stalls,
 which gives 16 instruction words per cycle. The testbench's workload run
 measures both as ``FIGURE latency_cycles`` and ``FIGURE words_per_cycle``.
 
