@@ -124,6 +124,7 @@ clean: ## remove the build of LEVEL
 
 # Physical stages
 -include flow/stages.mk
+-include flow/checks.mk
 
 help: ## list the targets
 	@echo "make TARGET [LEVEL=$(subst $(space),|,$(LEVELS))] [THREADS=n]"

@@ -1,0 +1,155 @@
+# Flat timing across the hierarchy
+
+# Read the library lists first, because they use the name corner for their own loop
+source flow/lib/libraries.tcl
+
+set corner SS
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
+if {$corner ni {SS FF}} {
+  puts "FLAT: FAIL, corner $corner is not SS or FF"
+  exit 1
+}
+set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
+
+# Latest netlist of a level, with its parasitics only where they were extracted from that netlist
+proc level_view {level} {
+  set name [string toupper $level]
+  if {[info exists ::env(${name}_NETLIST)]} {
+    set spef ""
+    if {[info exists ::env(${name}_SPEF)]} {
+      set spef $::env(${name}_SPEF)
+    }
+    return [list custom $::env(${name}_NETLIST) $spef]
+  }
+  foreach stage {final route place synth} {
+    set netlist build/$level/$stage.v
+    if {[file exists $netlist]} {
+      set spef build/$level/$stage.spef
+      if {![file exists $spef]} {
+        set spef ""
+      }
+      return [list $stage $netlist $spef]
+    }
+  }
+  puts "FLAT: FAIL, no netlist of $level"
+  exit 1
+}
+
+lassign [level_view mrg_top] top_stage top_netlist top_spef
+lassign [level_view mrg_partition] partition_stage partition_netlist partition_spef
+puts "FLAT: corner $corner, mode $mode"
+puts "FLAT: mrg_top from $top_netlist ($top_stage), parasitics [expr {$top_spef eq "" ? "none" : $top_spef}]"
+puts "FLAT: mrg_partition from $partition_netlist ($partition_stage), parasitics [expr {$partition_spef eq "" ? "none" : $partition_spef}]"
+set estimated [expr {$top_spef eq "" || $partition_spef eq ""}]
+if {$estimated} {
+  puts "FLAT: ESTIMATED, nets without parasitics count no wire, so these slacks are not sign-off figures"
+}
+
+# Read the libraries of one corner
+foreach file $liberty_files($corner) {
+  read_liberty $file
+}
+foreach macro {fakeram_256x64 fakeregfile_32x46} {
+  read_liberty $macro_liberty($macro)
+}
+
+# Link both levels at the top
+puts "FLAT: reading netlists"
+read_verilog $partition_netlist
+read_verilog $top_netlist
+link_design mrg_top
+
+# Read the parasitics, the partition's for each copy
+if {$top_spef ne ""} {
+  puts "FLAT: reading $top_spef"
+  read_spef $top_spef
+}
+if {$partition_spef ne ""} {
+  foreach instance $partitions {
+    puts "FLAT: reading $partition_spef for $instance"
+    read_spef -path $instance $partition_spef
+  }
+}
+
+# Constrain the top with propagated clocks
+# The top's SDC derates only its own SRAM. Give the template SRAMs the 10% derate of the partition's SDC,
+# because their Liberty is typical only.
+set ::clock_tree_built 1
+read_sdc constraints/mrg_top.$mode.sdc
+set_propagated_clock [all_clocks]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Collect the pins where paths cross between the levels
+set into_partitions {}
+set out_of_partitions {}
+foreach instance $partitions {
+  foreach pin [get_pins $instance/*] {
+    if {[get_property $pin name] eq "clk"} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend into_partitions $pin
+    } else {
+      lappend out_of_partitions $pin
+    }
+  }
+}
+puts "FLAT: [llength $into_partitions] partition input pins, [llength $out_of_partitions] output pins"
+
+# Summarize the worst path of a group in one line
+proc worst_path {label delay args} {
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
+  if {[llength $paths] == 0} {
+    puts "FLAT: $label $check: no constrained path"
+    return ""
+  }
+  set path [lindex $paths 0]
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  puts [format "FLAT: %s %s: worst slack %.1f ps, from %s to %s" $label $check $slack $from $to]
+  return $slack
+}
+
+# Report the worst paths overall and across the boundary
+foreach delay {max min} {
+  set worst($delay) [worst_path "all paths" $delay]
+  worst_path "top to partition" $delay -through $into_partitions
+  worst_path "partition to top" $delay -through $out_of_partitions
+}
+
+puts "\nFLAT: top to partition, setup"
+report_checks -path_delay max -through $into_partitions -fields {slew cap fanout} -digits 1
+puts "\nFLAT: top to partition, hold"
+report_checks -path_delay min -through $into_partitions -fields {slew cap fanout} -digits 1
+puts "\nFLAT: partition to top, setup"
+report_checks -path_delay max -through $out_of_partitions -fields {slew cap fanout} -digits 1
+puts "\nFLAT: partition to top, hold"
+report_checks -path_delay min -through $out_of_partitions -fields {slew cap fanout} -digits 1
+puts "\nFLAT: worst endpoints"
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_wns
+report_tns
+report_worst_slack -min
+
+# Judge the worst setup and hold slack
+set failed 0
+foreach delay {max min} {
+  if {$worst($delay) eq "" || $worst($delay) < 0} {
+    incr failed
+  }
+}
+set verdict [expr {$failed ? "FAIL" : "PASS"}]
+puts "FLAT: $verdict, corner $corner, mode $mode[expr {$estimated ? ", estimated" : ""}]"
+if {$failed} {
+  exit 1
+}
