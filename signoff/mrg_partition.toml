@@ -21,6 +21,11 @@ sdc = ["constraints/mrg_partition.shift.sdc"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# Delay-line SRAM of the top, which the partition's bench runs in
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
 # Budgets that the top sets for the partition's pins
 [[timing.port]]
 name = ["bus_*", "cfg_req_*", "traffic_enable"]
