@@ -17,9 +17,13 @@ foreach macro $level_macros($level) {
 }
 read_def $def
 
-# Hide the supply grid and routing
+# Hide the supply grid and tracks, and the routing unless it is asked for
+set hidden {Nets/Power Nets/Ground Tracks/Pref Tracks/Non\ Pref}
+if {![info exists ::env(IMAGE_ROUTES)] || !$::env(IMAGE_ROUTES)} {
+  lappend hidden Nets/Signal Nets/Clock
+}
 set options {}
-foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Tracks/Pref Tracks/Non\ Pref} {
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 

@@ -191,13 +191,23 @@ proc stitch_scan_chains {report} {
       set previous [[$inst findITerm QN] getNet]
     }
 
+    # Drive the scan output through a buffer of its own
+    # The last flop's output also feeds the function, and the port gets a buffer like every other.
     set bterm [[design_block] findBTerm "$::scan_out_port\[$k\]"]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
       $bterm disconnect
       drop_constant_net $old
     }
-    $bterm connect $previous
+    set buffer [odb::dbInst_create [design_block] [[ord::get_db] findMaster $::port_buffer_cell] \
+      "${::scan_out_port}_buffer_$k"]
+    set last [lindex $chain end]
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set output [odb::dbNet_create [design_block] "${::scan_out_port}_buffered_$k"]
+    [$buffer findITerm Y] connect $output
+    $bterm connect $output
 
     puts $handle "chain $k length [llength $chain] from $::scan_in_port\[$k\] to $::scan_out_port\[$k\]"
     foreach inst $chain {
@@ -206,6 +216,7 @@ proc stitch_scan_chains {report} {
     stage_note "chain $k: [llength $chain] flops"
   }
   close $handle
+  global_connect
   stage_note "stitched $total flops into $count chains, order in $report"
 }
 

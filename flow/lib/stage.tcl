@@ -41,8 +41,10 @@ proc master_area {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-# Technology and libraries of one corner
-proc read_views {corner} {
+# Technology and libraries of one corner or more
+# With several corners each library is read into its own, and commands without -corner see all of them.
+# A macro takes its view of the corner from macro_corner_liberty(MACRO,CORNER) where a level gives one.
+proc read_views {corners} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
     read_lef $lef
@@ -50,12 +52,26 @@ proc read_views {corner} {
   foreach macro $::level_macros($::level) {
     read_lef $::macro_lef($macro)
   }
-  foreach lib $::liberty_files($corner) {
-    read_liberty $lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach macro $::level_macros($::level) {
-    read_liberty $::macro_liberty($macro)
+  foreach corner $corners {
+    set option {}
+    if {[llength $corners] > 1} {
+      set option [list -corner $corner]
+    }
+    foreach lib $::liberty_files($corner) {
+      read_liberty {*}$option $lib
+    }
+    foreach macro $::level_macros($::level) {
+      if {[info exists ::macro_corner_liberty($macro,$corner)]} {
+        read_liberty {*}$option $::macro_corner_liberty($macro,$corner)
+      } else {
+        read_liberty {*}$option $::macro_liberty($macro)
+      }
+    }
   }
+  set ::view_corners $corners
 }
 
 # Layer limits, barred cells and wire values, once the design is loaded
@@ -73,20 +89,46 @@ proc read_stage {stage} {
 }
 
 # Constraints of one mode, with every warning fatal
+# The fast libraries carry a few arcs that the slow ones lack (STA-1122). The timer reports them when it first
+# builds its graph, which can fall inside read_sdc, and they say nothing about the constraints.
 proc read_mode_constraints {mode} {
   set sdc [file join $::flow_root constraints $::level.$mode.sdc]
   stage_note "reading $sdc"
   tee -variable ::sdc_messages [list read_sdc $sdc]
-  set warnings [regexp -all -inline -line {^.*WARNING.*$} $::sdc_messages]
-  if {[llength $warnings] > 0} {
-    stage_fail "the constraints of mode $mode do not apply cleanly ([llength $warnings] warnings)"
+  set warnings {}
+  foreach line [regexp -all -inline -line {^.*WARNING.*$} $::sdc_messages] {
+    if {![string match {*STA-1122*} $line]} {
+      lappend warnings $line
+    }
   }
+  if {[llength $warnings] > 0} {
+    stage_fail "the constraints of mode $mode do not apply cleanly: [lindex $warnings 0]"
+  }
+}
+
+# Constraints behind a built tree
+# Port budgets then count from the tree's mean arrival.
+proc read_clocked_constraints {mode} {
+  set ::clock_tree_built 1
+  read_mode_constraints $mode
+  set_propagated_clock [all_clocks]
 }
 
 proc save_stage {stage} {
   write_db [file join $::build_dir $stage.odb]
   write_def [file join $::build_dir $stage.def]
   stage_note "saved $stage"
+}
+
+# Hold buffers that repair added
+proc hold_buffer_count {} {
+  set count 0
+  foreach inst [[design_block] getInsts] {
+    if {[string match {hold*} [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc file_text {path} {
@@ -230,11 +272,15 @@ proc report_stage_timing {stage} {
     puts [format "TIMING %s macro_inputs worst_setup %.1f" $stage [worst_slack_to $macro_inputs]]
   }
   set wns [worst_negative_slack -max]
-  set tns [total_negative_slack -max]
-  set hold [worst_slack -min]
-  set setup [worst_slack -max]
-  puts [format "TIMING %s setup_wns %.1f setup_tns %.1f worst_setup %.1f worst_hold %.1f" \
-    $stage $wns $tns $setup $hold]
+  foreach corner $::view_corners {
+    set option {}
+    if {[llength $::view_corners] > 1} {
+      set option [list -corner $corner]
+    }
+    puts [format "TIMING %s %s setup_wns %.1f setup_tns %.1f worst_setup %.1f worst_hold %.1f hold_tns %.1f" \
+      $stage $corner [worst_negative_slack -max {*}$option] [total_negative_slack -max {*}$option] \
+      [worst_slack -max {*}$option] [worst_slack -min {*}$option] [total_negative_slack -min {*}$option]]
+  }
   stage_note "worst paths in $report"
   return $wns
 }
@@ -260,4 +306,38 @@ proc report_cell_counts {stage} {
   set report [file join $::report_dir $stage.cells.rpt]
   tee -file $report {report_cell_usage}
   puts [format "UTILIZATION %s %.2f%%" $stage [core_utilization]]
+}
+
+# Failing hold endpoints by kind, at each corner
+# An endpoint counts under ports when its worst path starts at a port, whatever it ends at.
+proc report_hold_groups {stage} {
+  foreach corner $::view_corners {
+    set counts [dict create ports 0 scan_in 0 macro 0 registers 0]
+    set worst [dict create ports 0 scan_in 0 macro 0 registers 0]
+    set option {}
+    if {[llength $::view_corners] > 1} {
+      set option [list -corner $corner]
+    }
+    foreach path [find_timing_paths -path_delay min {*}$option -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      if {[get_property $start direction] eq "input" && [llength [get_ports -quiet [get_full_name $start]]]} {
+        set kind ports
+      } elseif {[get_property $end lib_pin_name] eq "SI"} {
+        set kind scan_in
+      } elseif {[[[design_block] findInst [get_full_name [get_property $end instance]]] getMaster] isBlock]} {
+        set kind macro
+      } else {
+        set kind registers
+      }
+      dict incr counts $kind
+      dict set worst $kind [expr {min([dict get $worst $kind], [get_property $path slack])}]
+    }
+    set line "HOLD $stage $corner"
+    dict for {kind count} $counts {
+      append line [format " %s %d (%.1f)" $kind $count [dict get $worst $kind]]
+    }
+    puts $line
+  }
 }

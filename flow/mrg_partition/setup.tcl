@@ -4,7 +4,7 @@
 set main_mode func
 set slow_corner SS
 set fast_corner FF
-set abstract_corners {SS FF}
+set abstract_corners {SS TT FF}
 
 # Core
 # The margin is a whole number of rows, sites and M4 and M5 tracks, so rows, tracks and SRAM pins

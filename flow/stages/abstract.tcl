@@ -24,8 +24,20 @@ apply_tech
 # A driving cell on the clock port would be counted into every arc of the view, and the
 # constraints leave it out when timing_view is set.
 set timing_view 1
-read_mode_constraints $main_mode
-estimate_parasitics -placement
+if {$abstract_stage in {floorplan place}} {
+  read_mode_constraints $main_mode
+  estimate_parasitics -placement
+} else {
+  read_clocked_constraints $main_mode
+  set spef [file join $build_dir $abstract_stage.spef]
+  if {[file exists $spef]} {
+    read_spef $spef
+  } elseif {$abstract_stage eq "grt"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
 
 # Write the timing view of this corner
 set name [string tolower $view_corner]

@@ -1,9 +1,10 @@
 # Clock tree stage
 
 source [file join [file dirname [info script]] .. lib stage.tcl]
+source [file join $flow_root scripts clock_report.tcl]
 
-# Load the placement
-read_views $slow_corner
+# Load the placement at both corners
+read_views [list $slow_corner $fast_corner]
 read_stage place
 apply_tech
 read_mode_constraints $main_mode
@@ -13,15 +14,17 @@ estimate_parasitics -placement
 source [file join $level_dir clock.tcl]
 
 # Read the constraints again behind the tree
-# Port budgets then count from the tree's mean arrival.
-set clock_tree_built 1
-read_mode_constraints $main_mode
-set_propagated_clock [all_clocks]
+read_clocked_constraints $main_mode
 estimate_parasitics -placement
+report_stage_timing cts_unrepaired
+report_hold_groups cts_unrepaired
 
-# Repair setup, then hold
-repair_timing -setup
-repair_timing -hold
+# Repair setup, then hold at both corners
+# The setup margin covers what global routing costs over the placement estimate.
+set setup_margin 10
+set hold_margin 5
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   stage_fail "placement is not legal: $message"
@@ -33,6 +36,7 @@ check_constraints cts
 check_macros
 check_supplies
 report_cell_counts cts
-tee -file [file join $report_dir cts.clock.rpt] -quiet {report_clock_latency}
+stage_note "hold buffers: [hold_buffer_count]"
+report_clock_tree cts
 report_stage_timing cts
 save_stage cts

@@ -1,6 +1,69 @@
 # Finishing stage
 
 source [file join [file dirname [info script]] .. lib stage.tcl]
+source [file join $flow_root scripts clock_report.tcl]
 
-# The level's ECO, fill, extraction and GDS follow routing, which is not written yet.
-stage_fail "the finishing stage of $level is not written yet; the flow ends at the clock tree"
+# Load the routed design at both corners
+read_views [list $slow_corner $fast_corner]
+read_stage route
+apply_tech
+read_clocked_constraints $main_mode
+
+# Apply the level's ECO
+source [file join $level_dir eco.tcl]
+
+# Fill the rows
+# Filler cells go last, so that the ECO can still use the gaps.
+set filler_cells {}
+foreach flavour $threshold_flavours {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $filler_cells
+global_connect
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "placement is not legal: $message"
+}
+check_supplies
+report_cell_counts final
+stage_note "hold buffers: [hold_buffer_count]"
+
+# Save the database, DEF and netlist before extraction, which drops the router's patches
+save_stage final
+write_verilog -remove_cells [concat [list $tap_master] $filler_cells] [file join $build_dir final.v]
+
+# List the views for the GDS merge
+# A hardened level below is taken from its own build. A macro without a layout stays an empty cell,
+# which sign-off takes as a black box with its LEF pins.
+set handle [open [file join $build_dir final.merge] w]
+foreach lef [concat [list $tech_lef] $cell_lefs] {
+  puts $handle "lef $lef"
+}
+foreach flavour $threshold_flavours {
+  puts $handle "gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds"
+}
+foreach macro $level_macros($level) {
+  puts $handle "lef $macro_lef($macro)"
+  if {[info exists macro_gds($macro)]} {
+    puts $handle "gds $macro_gds($macro)"
+  } elseif {[file exists $platform_dir/gds/$macro.gds]} {
+    puts $handle "gds $platform_dir/gds/$macro.gds"
+  } elseif {[file exists [file join $flow_root build $macro final.gds]]} {
+    puts $handle "gds [file join $flow_root build $macro final.gds]"
+  } else {
+    puts $handle "empty $macro"
+  }
+}
+close $handle
+
+# Extract and time each corner on its own parasitics
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics
+set spef [file join $build_dir final.spef]
+write_spef $spef
+foreach corner $view_corners {
+  read_spef -corner $corner $spef
+}
+check_constraints final
+report_clock_tree final
+report_stage_timing final
+report_hold_groups final

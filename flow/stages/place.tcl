@@ -15,10 +15,17 @@ check_supplies
 global_placement -timing_driven -density $place_density
 
 # Stitch the scan chains by location
+set port_buffer_cell BUFx4_ASAP7_75t_R
 stitch_scan_chains [file join $build_dir scan_chains.txt]
 
 # Place the chain nets again
 global_placement -incremental -timing_driven -density $place_density
+
+# Buffer the input ports
+# The port buffer skips inputs under case analysis, so the scan enable gets its own.
+buffer_ports -inputs
+insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports $scan_enable_port]] \
+  -buffer_name ${scan_enable_port}_port -net_name ${scan_enable_port}_buffered
 
 # Repair slew, load and fanout
 # The scan enable is held by case analysis in this mode, and its port net gets a buffer tree only

@@ -1,0 +1,47 @@
+# Global routing stage
+
+source [file join [file dirname [info script]] .. lib stage.tcl]
+source [file join $flow_root scripts clock_report.tcl]
+
+# Load the clock tree at both corners
+read_views [list $slow_corner $fast_corner]
+read_stage cts
+apply_tech
+read_clocked_constraints $main_mode
+
+# Route globally
+# A quarter of each layer is kept back for the detailed router, as in the kit's own set-up.
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+set guides [file join $build_dir grt.guide]
+global_route -guide_file $guides -congestion_report_file [file join $report_dir grt.congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_stage_timing grt_unrepaired
+
+# Repair on the routed estimate
+# The margins cover what detailed routing and extraction can still cost.
+set setup_margin 5
+set hold_margin 5
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -guide_file $guides -congestion_report_file [file join $report_dir grt.congestion.rpt]
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "placement is not legal: $message"
+}
+
+# Check antennas on the global routes
+set antennas [check_antennas -report_file [file join $report_dir grt.antenna.rpt]]
+stage_note "antenna violations after global routing: $antennas"
+
+# Check and report
+estimate_parasitics -global_routing
+check_constraints grt
+check_macros
+check_supplies
+report_cell_counts grt
+stage_note "hold buffers: [hold_buffer_count]"
+report_clock_tree grt
+report_stage_timing grt
+save_stage grt

@@ -1,0 +1,68 @@
+"""GDS of a routed level from its DEF and the cells' layouts."""
+
+import argparse
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--top", required=True, help="name of the top cell")
+    parser.add_argument("--lyt", required=True, help="KLayout technology of the platform")
+    parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cells and macros")
+    parser.add_argument("--gds", action="append", default=[], help="layout of cells and macros")
+    parser.add_argument("--allow-empty", action="append", default=[], help="cell that may have no layout")
+    parser.add_argument("--inputs", help="file of lines 'lef PATH', 'gds PATH' or 'empty CELL', read after the options")
+    parser.add_argument("--out", required=True, help="GDS to write")
+    args = parser.parse_args()
+    if args.inputs:
+        with open(args.inputs) as handle:
+            for line in handle:
+                kind, value = line.split()
+                {"lef": args.lef, "gds": args.gds, "empty": args.allow_empty}[kind].append(value)
+
+    # Read the DEF with every LEF given by full path
+    # The platform's technology names its LEF relative to the DEF's folder, which would lose the vias.
+    technology = db.Technology()
+    technology.load(args.lyt)
+    options = technology.load_layout_options
+    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.read_lef_with_def = False
+    layout = db.Layout()
+    print(f"merge: reading {args.def_file}")
+    layout.read(args.def_file, options)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"merge: no cell {args.top} in {args.def_file}")
+
+    # Empty the abstract cells, then read their layouts
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+            cell.clear()
+    for path in args.gds:
+        print(f"merge: reading {path}")
+        layout.read(path)
+
+    # Check that every used cell has a layout
+    missing = []
+    for index in top.called_cells():
+        cell = layout.cell(index)
+        if cell.is_empty() and cell.name not in args.allow_empty:
+            missing.append(cell.name)
+        elif cell.is_empty():
+            print(f"merge: {cell.name} has no layout and stays empty")
+    if missing:
+        sys.exit(f"merge: no layout for {', '.join(sorted(missing))}")
+
+    # Keep only the top cell's tree
+    merged = db.Layout()
+    merged.dbu = layout.dbu
+    merged.create_cell(args.top).copy_tree(top)
+    merged.write(args.out)
+    print(f"merge: wrote {args.out} with {len(list(merged.each_cell()))} cells")
+
+
+if __name__ == "__main__":
+    main()
