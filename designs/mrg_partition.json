@@ -54,7 +54,8 @@
       "+test=spaces +seed=7",
       "+test=reset +seed=8",
       "+test=registers +seed=9",
-      "+test=saturate +seed=10"
+      "+test=saturate +seed=10",
+      "+test=tags +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

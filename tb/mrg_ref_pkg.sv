@@ -196,7 +196,8 @@ package mrg_ref_pkg;
       reset_low_edge = -1000;
       reset_high_edge = -1000;
       compare_from = 64'sh3fff_ffff_ffff_ffff;
-      responses_ignored_until = -1;
+      // The block may show anything until reset has acted, six edges after power-up
+      responses_ignored_until = 6;
       foreach (template_known[s, e]) begin
         template_known[s][e] = 0;
         template_word[s][e] = '0;
@@ -265,7 +266,7 @@ package mrg_ref_pkg;
           in_reset = 1;
           reset_low_edge = k;
           compare_from = k + 6;
-          responses_ignored_until = k + 3;
+          responses_ignored_until = k + 6;
           if (reads.size() != 0)
             $display("cycle %0d: reset drops %0d read responses in flight", k, reads.size());
         end

@@ -89,6 +89,11 @@ module mrg_tb;
   bit          distinct_tags;
   bit          lookup_valid [256];
 
+  // Tag cases on clusters 0 to 4
+  int          pattern_step;
+  int          pattern_end;
+  logic [5:0]  pattern_tag [4];
+
   // Figures
   bit          measuring;
   longint      measured_cycles;
@@ -214,7 +219,7 @@ module mrg_tb;
   task automatic drive_inputs();
     if (rst_n !== reset_level) begin
       if (!reset_level) begin
-        quiet_from = cycle + 3;
+        quiet_from = cycle + 6;
         quiet_to = 64'sh3fff_ffff_ffff_ffff;
       end
       else begin
@@ -264,6 +269,27 @@ module mrg_tb;
       reply_ptr[8 * c +: 8] = pointer;
       reply_data[30 * c +: 30] = {4'(c), 14'(cycle), 12'(rng.next())};
     end
+    if (pattern_step < pattern_end) drive_pattern();
+  endtask
+
+  // One tag case a cycle: the valid lanes, three tags over four lanes, and the reference cluster
+  task automatic drive_pattern();
+    int subset;
+    int tags;
+    int reference;
+    subset = pattern_step % 16;
+    tags = (pattern_step / 16) % 81;
+    reference = pattern_step / (16 * 81);
+    reply_valid = '0;
+    reply_hit = '1;
+    for (int c = 0; c < 4; c++) begin
+      reply_valid[c] = subset[c];
+      reply_tag[6 * c +: 6] = pattern_tag[tags % 3];
+      tags = tags / 3;
+    end
+    reply_valid[4] = reference != 0;
+    reply_tag[24 +: 6] = pattern_tag[reference == 0 ? rng.below(4) : reference - 1];
+    pattern_step++;
   endtask
 
   task automatic phase(string text);
@@ -927,6 +953,58 @@ module mrg_tb;
     if (model.counter(0, 0) != 16'hffff) model.fail("counter did not saturate");
   endtask
 
+  task automatic run_tags();
+    int delays [CLUSTERS];
+    phase("tags: lanes of every slot on clusters 0 to 3, reference on cluster 4");
+    foreach (delays[c]) delays[c] = 1;
+    set_delays(delays);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [63:0] lanes [$];
+      logic [63:0] slots [$];
+      // Select k = -4s mod 12 puts lane j of local slot s on cluster j
+      for (int i = 0; i < LANES; i++)
+        lanes.push_back(lane_word((CLUSTERS - 4 * (i / 4)) % CLUSTERS, rng.below(16), 30'(rng.next())));
+      // Leave the last slot without a reference, so that its ties go to the lowest valid lane
+      for (int s = 0; s < 4; s++) slots.push_back(p == 3 && s == 3 ? 64'd15 : 64'd4);
+      write_registers(p, ADDR_LANE, lanes);
+      write_registers(p, ADDR_SLOT, slots);
+    end
+    load_templates(16);
+    ptr_low = 0;
+    ptr_high = 15;
+    traffic = 0;
+    set_traffic(1);
+    flush();
+    cycles(8);
+
+    // Draw three lane tags and a fourth that only the reference carries
+    for (int n = 0; n < 4; n++) begin
+      bit repeated;
+      do begin
+        pattern_tag[n] = 6'(rng.next());
+        repeated = 0;
+        for (int m = 0; m < n; m++) if (pattern_tag[m] == pattern_tag[n]) repeated = 1;
+      end while (repeated);
+    end
+
+    phase("tags: every valid subset and pattern of three tags, reference off, on each tag or on a fourth");
+    pattern_step = 0;
+    pattern_end = 16 * 81 * 5;
+    while (pattern_step < pattern_end) begin
+      tick();
+      if (pattern_step % 1296 == 0) $display("cycle %0d: tag case %0d of %0d", cycle, pattern_step, pattern_end);
+    end
+    cycles(10);
+
+    phase("tags: stop and read the counters");
+    set_traffic(0);
+    drain();
+    for (int p = 0; p < PARTITIONS; p++) read_registers(p, ADDR_ERRORS, LANES);
+    collect();
+    $display("errors on lanes 0 to 3 of partition 0: %0d %0d %0d %0d", model.counter(0, 0), model.counter(0, 1),
+             model.counter(0, 2), model.counter(0, 3));
+  endtask
+
   task automatic finish_run();
     $display("checked %0d words, %0d template fields, %0d read responses; %0d tag errors, %0d ties in the model",
              model.words_checked, model.templates_checked, model.responses_checked, model.tag_errors, model.ties);
@@ -957,7 +1035,7 @@ module mrg_tb;
     scan_in = '0;
     rst_n = 1'b0;
     reset_level = 1'b0;
-    quiet_from = 3;
+    quiet_from = 6;
     quiet_to = 64'sh3fff_ffff_ffff_ffff;
     first_word_deadline = -1;
     cfg_in_valid = 1'b0;
@@ -975,6 +1053,8 @@ module mrg_tb;
     ptr_high = 255;
     ptr_sweep = 0;
     distinct_tags = 0;
+    pattern_step = 0;
+    pattern_end = 0;
     foreach (latency[c]) begin
       latency[c] = 0;
       delay_now[c] = 0;
@@ -1006,6 +1086,7 @@ module mrg_tb;
       "reset": run_reset();
       "registers": run_registers();
       "saturate": run_saturate();
+      "tags": run_tags();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     collect();
