@@ -32,9 +32,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Aligned bus and configuration requests
+# The top's spine and hop registers drive these pins, clocked at the partition's mean arrival, so no pin
+# changes before their fastest clock-to-output at FF (LVT SDFHx4 into 3 fF, 27.9 ps).
 set requests [get_ports {bus_* cfg_req_* traffic_enable}]
 set_input_delay {*}$outside -max 450 $requests
-set_input_delay {*}$outside -min 0 $requests
+set_input_delay {*}$outside -min 25 $requests
 
 # Configuration responses
 set_output_delay {*}$outside -max 450 [get_ports cfg_rsp_*]

@@ -30,7 +30,7 @@ model = ["sim/fakeregfile_32x46.v"]
 [[timing.port]]
 name = ["bus_*", "cfg_req_*", "traffic_enable"]
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.025, 0.450]
 
 [[timing.port]]
 name = ["cfg_rsp_*"]
@@ -56,3 +56,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# Response bits that no register field populates
+[[allow]]
+what = "constant_output"
+names = ["cfg_rsp_data[16]", "cfg_rsp_data[17]", "cfg_rsp_data[18]", "cfg_rsp_data[19]", "cfg_rsp_data[20]", "cfg_rsp_data[21]", "cfg_rsp_data[22]", "cfg_rsp_data[23]", "cfg_rsp_data[24]", "cfg_rsp_data[25]", "cfg_rsp_data[26]", "cfg_rsp_data[27]", "cfg_rsp_data[28]", "cfg_rsp_data[29]", "cfg_rsp_data[30]", "cfg_rsp_data[31]", "cfg_rsp_data[62]", "cfg_rsp_data[63]"]
+reason = "no partition register has a field in bits 31:16 or 63:62, and the interface specification reads them as 0"
