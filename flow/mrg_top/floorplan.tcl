@@ -131,6 +131,8 @@ proc pin_x {iterm} {
 }
 
 # Place each instruction-word pin right below the partition pin that drives it
+# Each pin is snapped to its track, which the placer reports once a pin, so that report is muted.
+suppress_message PPL 70
 set word_pins 0
 foreach bterm [$block getBTerms] {
   if {![string match $word_port* [$bterm getName]]} {
@@ -144,6 +146,7 @@ foreach bterm [$block getBTerms] {
     -location [list [pin_x $iterm] 0] -force_to_die_boundary
   incr word_pins
 }
+unsuppress_message PPL 70
 puts "$word_pins instruction-word pins on the south edge"
 
 # Place the clock pin at the middle of the north edge west of the notch
@@ -303,19 +306,27 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Build the upper mesh over the whole die
-# M6 and M8 both run east-west, so M7 straps carry the current between them. The cut pitches
-# keep the default via arrays within the V6 and V8 spacing rules.
+# M6 and M8 both run east-west, so M7 straps carry the current between them. The M8 and M9 pairs
+# repeat at half the bump pitch, so every other strap of a net takes a bump. The cut pitches keep
+# the default via arrays within the V6 and V8 spacing rules.
+set mesh_pitch [expr {$bump_pitch / 2.0}]
+set mesh_spacing [expr {$mesh_pitch / 2.0 - 1.6}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 6.0
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the SRAM rails on M4 to the M5 straps
+# Strap the SRAM rails on M4 with denser M5
+# The core straps cross each SRAM about once per net, which left its rails the worst drop of the grid.
+# The grid's halo is narrower than the row keep-out, so that the core straps still reach the rails
+# of the rows just beyond the SRAM's ends.
 define_pdn_grid -name sram -voltage_domains Core -macro -cells $sram_master -orient $macro_orients \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.24 -pitch 1.44 -offset 0.36
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 # Join the partition straps on M6 to the M7 straps
 define_pdn_grid -name partition -voltage_domains Core -macro -cells $partition_master -orient R0
@@ -326,8 +337,8 @@ add_pdn_connect -grid partition -layers {M7 M8}
 pdngen
 
 # Write the bump sites as power sources
-# Each rail has a bump every 50 um on every other one of its M9 straps. The ground bumps sit
-# half a pitch north of the power bumps.
+# Each rail has a bump every bump pitch along every other one of its M9 straps. The ground bumps
+# sit half a pitch north of the power bumps.
 set sources {}
 foreach net_name {VDD VSS} shift {0.25 0.75} {
   set straps {}
@@ -343,7 +354,7 @@ foreach net_name {VDD VSS} shift {0.25 0.75} {
   set first_x [lindex [lsort -real -index 0 $straps] 0 0]
   foreach strap [lsort -real -index 0 $straps] {
     lassign $strap x low high
-    if {round(($x - $first_x) / ($bump_pitch / 2.0)) % 2 != 0} {
+    if {round(($x - $first_x) / $mesh_pitch) % 2 != 0} {
       continue
     }
     for {set y [expr {$shift * $bump_pitch}]} {$y < $high - 1.0} {set y [expr {$y + $bump_pitch}]} {

@@ -7,9 +7,10 @@ set fast_corner FF
 
 # Partition abstract
 # The top reads each partition as a hardened block, timed by the slow view of its abstract.
+set partition_abstract_dir [file normalize [file join [file dirname [info script]] .. .. build mrg_partition abstract]]
 lappend level_macros(mrg_top) mrg_partition
-set macro_lef(mrg_partition) [file join $flow_root build mrg_partition abstract mrg_partition.lef]
-set macro_liberty(mrg_partition) [file join $flow_root build mrg_partition abstract mrg_partition_ss.lib]
+set macro_lef(mrg_partition) [file join $partition_abstract_dir mrg_partition.lef]
+set macro_liberty(mrg_partition) [file join $partition_abstract_dir mrg_partition_ss.lib]
 
 # Die and partition row
 set site_name asap7sc7p5t
@@ -47,9 +48,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Power grid
-# M8 and M9 have no resistance in the kit's set-up, which stops the flow's own drop analysis.
 set bump_pitch 50.0
-set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Scan
 set scan_flop_pattern {^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$}
@@ -57,12 +56,21 @@ set scan_twin_format {SDFHx%s_%s}
 set scan_twin_pattern {^SDFHx[0-9]_ASAP7_75t_[A-Z]+$}
 set scan_exclude_pattern {}
 set scan_enable_port scan_en
-set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chain_count 6
 set scan_chain_limit 500
 
 # Placement
+# The setup target after placement is 5% of the 943 ps period, in ps.
 set place_density 0.60
 set place_setup_target -47
+
+# Setup margins of the estimates
+# The worst setup slack of each stage at SS must lie within its margin of the extracted slack
+# after routing. Placement has no tree and no route detours, so it gets 5% of the period, the
+# tree stage keeps placement's wire estimates, and global routing is held to the 25 ps that the
+# correlation check allows.
+set place_setup_margin 47
+set cts_setup_margin 35
+set grt_setup_margin 25
