@@ -125,6 +125,7 @@ clean: ## remove the build of LEVEL
 # Physical stages
 -include flow/stages.mk
 -include flow/checks.mk
+-include flow/correlation.mk
 
 help: ## list the targets
 	@echo "make TARGET [LEVEL=$(subst $(space),|,$(LEVELS))] [THREADS=n]"

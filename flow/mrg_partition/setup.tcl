@@ -57,3 +57,13 @@ set scan_chain_limit 500
 # The setup target after placement is 5% of the 943 ps period, in ps.
 set place_density 0.60
 set place_setup_target -47
+
+# Setup margins of the estimates
+# Each stage's worst setup slack at SS, negative or positive, must lie within its margin of the
+# extracted slack after routing. WNS alone reads 0 whenever timing is met, so it is not compared.
+# Placement has neither the tree's skew nor the detours of the routes, so it gets 5% of the period.
+set place_setup_margin 47
+# The tree adds its real skew, and the wires are still estimated from the placement.
+set cts_setup_margin 35
+# The global routes estimate within the 25 ps that the correlation check allows.
+set grt_setup_margin 25
