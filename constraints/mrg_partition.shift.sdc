@@ -32,5 +32,10 @@ set share [expr {0.3 * $period}]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $share $inputs
 set_input_delay {*}$outside -min 0 $inputs
+
+# Aligned bus and configuration requests
+# The top's spine and hop registers drive these pins in this mode too, so they keep the functional mode's
+# minimum of 25 ps, their fastest clock-to-output at FF.
+set_input_delay {*}$outside -min 25 [get_ports {bus_* cfg_req_* traffic_enable}]
 set_output_delay {*}$outside -max $share [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

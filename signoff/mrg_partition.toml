@@ -33,6 +33,11 @@ modes = ["func"]
 input_ns = [0.025, 0.450]
 
 [[timing.port]]
+name = ["bus_*", "cfg_req_*", "traffic_enable"]
+modes = ["shift"]
+input_ns = [0.025, 3.0]
+
+[[timing.port]]
 name = ["cfg_rsp_*"]
 modes = ["func"]
 output_ns = [0.0, 0.450]
