@@ -493,6 +493,35 @@ register to the spine register, about 335 um from the spine register to the
 farthest bus pin of partition 3, and about 760 um from the decoder to
 partition 3 in three registered hops.
 
+Built outlines
+~~~~~~~~~~~~~~
+
+The floorplan scripts size both levels from the synthesized netlists by
+query, so the outlines below are measured, not planned. The partition's
+synthesized cells and taps come to less area than planned, so its core is
+smaller than the planned 160 by 80 um at the same 46% utilization, which it
+reaches at the floorplan (46.3%). The top's width follows from the built
+partition row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+     - Area
+   * - ``mrg_partition``
+     - 155.574 x 79.920 um
+     - 151.254 x 75.600 um, 2:1
+     - 12,433 um\ :sup:`2` die, 11,435 um\ :sup:`2` core
+   * - ``mrg_top``
+     - 671.760 x 224.100 um, 3:1, less a notch of 223.776 x 112.050 um
+     - the die less a 4.32 um margin
+     - 125,467 um\ :sup:`2` (150,541 um\ :sup:`2` bounding box)
+
+The partitions stand 4.32 um above the south edge with channels of
+10.098 um between them.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -602,6 +631,13 @@ the partitions. The aligned-to-spine path has about 600 ps of slack on paper,
 so the stage is not expected to be needed. Each of the 16 slots can send one word per cycle and nothing stalls,
 which gives 16 instruction words per cycle. The testbench's workload run
 measures both as ``FIGURE latency_cycles`` and ``FIGURE words_per_cycle``.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit ``ee6e534``, after the first full pass through
+layout and sign-off called for no change to it. Every later RTL change names
+its reason from a report, a review or a failing test.
 
 Measured size
 ~~~~~~~~~~~~~
