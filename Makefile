@@ -112,6 +112,10 @@ trace-check: ## run bench runs four-state and check their traces against the mod
 	  python3 scripts/check_reset_x.py $$trace || exit 1; \
 	done
 
+# Project tests, as CI runs them
+test: ## run the project's tests: sign-off function checks, traces, partition placement and early checks
+	@bash scripts/run_tests.sh
+
 # Own checks seen to fail on bad inputs
 script-tests: ## show that the project's own checks fail on bad inputs
 	@echo "script-tests: unknown cfg_in_ready after reset"
