@@ -5,6 +5,7 @@ set level $::env(LEVEL)
 set def $::env(IMAGE_DEF)
 set image $::env(IMAGE_FILE)
 source [file join $root flow lib libraries.tcl]
+source [file join $root flow $level setup.tcl]
 
 # Read the views and the layout
 puts "reading $def"

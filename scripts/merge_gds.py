@@ -38,12 +38,20 @@ def main():
         sys.exit(f"merge: no cell {args.top} in {args.def_file}")
 
     # Empty the abstract cells, then read their layouts
+    # Each abstract is marked as a ghost cell, which a later file fills, while a cell that a file
+    # has already filled is skipped. A hardened block's GDS holds the standard cells again, and
+    # they would otherwise be drawn twice.
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+            cell.ghost_cell = True
+    gds_options = db.LoadLayoutOptions()
+    gds_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in args.gds:
         print(f"merge: reading {path}")
-        layout.read(path)
+        layout.read(path, gds_options)
+    for cell in layout.each_cell():
+        cell.ghost_cell = False
 
     # Check that every used cell has a layout
     missing = []

@@ -46,3 +46,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# Response bits that no register fills
+[[allow]]
+what = "constant_output"
+names = [
+    "cfg_out_data[16]", "cfg_out_data[17]", "cfg_out_data[18]", "cfg_out_data[19]", "cfg_out_data[20]", "cfg_out_data[21]",
+    "cfg_out_data[22]", "cfg_out_data[23]", "cfg_out_data[24]", "cfg_out_data[25]", "cfg_out_data[26]", "cfg_out_data[27]",
+    "cfg_out_data[28]", "cfg_out_data[29]", "cfg_out_data[30]", "cfg_out_data[31]", "cfg_out_data[62]", "cfg_out_data[63]",
+]
+reason = "no top or partition register has a field in bits 31:16 or 63:62, so the response buffer stores only bits 61:32 and 15:0 and drives these bits with 0"
+
+# Bumps on the M9 mesh, each rail's 50 um apart
+# The top's floorplan script writes these points to build/mrg_top/bumps.toml from the straps that
+# it builds. Copy them here again whenever the die or the grid changes.
+[power]
+sources.VDD = [
+    ["M9", 19.580, 12.500], ["M9", 19.580, 62.500], ["M9", 19.580, 112.500], ["M9", 19.580, 162.500],
+    ["M9", 19.580, 212.500], ["M9", 69.580, 12.500], ["M9", 69.580, 62.500], ["M9", 69.580, 112.500],
+    ["M9", 69.580, 162.500], ["M9", 69.580, 212.500], ["M9", 119.580, 12.500], ["M9", 119.580, 62.500],
+    ["M9", 119.580, 112.500], ["M9", 119.580, 162.500], ["M9", 119.580, 212.500], ["M9", 169.580, 12.500],
+    ["M9", 169.580, 62.500], ["M9", 169.580, 112.500], ["M9", 169.580, 162.500], ["M9", 169.580, 212.500],
+    ["M9", 219.580, 12.500], ["M9", 219.580, 62.500], ["M9", 219.580, 112.500], ["M9", 219.580, 162.500],
+    ["M9", 219.580, 212.500], ["M9", 269.580, 12.500], ["M9", 269.580, 62.500], ["M9", 269.580, 112.500],
+    ["M9", 269.580, 162.500], ["M9", 269.580, 212.500], ["M9", 319.580, 12.500], ["M9", 319.580, 62.500],
+    ["M9", 319.580, 112.500], ["M9", 319.580, 162.500], ["M9", 319.580, 212.500], ["M9", 369.580, 12.500],
+    ["M9", 369.580, 62.500], ["M9", 369.580, 112.500], ["M9", 369.580, 162.500], ["M9", 369.580, 212.500],
+    ["M9", 419.580, 12.500], ["M9", 419.580, 62.500], ["M9", 419.580, 112.500], ["M9", 419.580, 162.500],
+    ["M9", 419.580, 212.500], ["M9", 469.580, 12.500], ["M9", 469.580, 62.500], ["M9", 519.580, 12.500],
+    ["M9", 519.580, 62.500], ["M9", 569.580, 12.500], ["M9", 569.580, 62.500], ["M9", 619.580, 12.500],
+    ["M9", 619.580, 62.500], ["M9", 669.580, 12.500], ["M9", 669.580, 62.500],
+]
+sources.VSS = [
+    ["M9", 7.080, 37.500], ["M9", 7.080, 87.500], ["M9", 7.080, 137.500], ["M9", 7.080, 187.500],
+    ["M9", 57.080, 37.500], ["M9", 57.080, 87.500], ["M9", 57.080, 137.500], ["M9", 57.080, 187.500],
+    ["M9", 107.080, 37.500], ["M9", 107.080, 87.500], ["M9", 107.080, 137.500], ["M9", 107.080, 187.500],
+    ["M9", 157.080, 37.500], ["M9", 157.080, 87.500], ["M9", 157.080, 137.500], ["M9", 157.080, 187.500],
+    ["M9", 207.080, 37.500], ["M9", 207.080, 87.500], ["M9", 207.080, 137.500], ["M9", 207.080, 187.500],
+    ["M9", 257.080, 37.500], ["M9", 257.080, 87.500], ["M9", 257.080, 137.500], ["M9", 257.080, 187.500],
+    ["M9", 307.080, 37.500], ["M9", 307.080, 87.500], ["M9", 307.080, 137.500], ["M9", 307.080, 187.500],
+    ["M9", 357.080, 37.500], ["M9", 357.080, 87.500], ["M9", 357.080, 137.500], ["M9", 357.080, 187.500],
+    ["M9", 407.080, 37.500], ["M9", 407.080, 87.500], ["M9", 407.080, 137.500], ["M9", 407.080, 187.500],
+    ["M9", 457.080, 37.500], ["M9", 457.080, 87.500], ["M9", 507.080, 37.500], ["M9", 507.080, 87.500],
+    ["M9", 557.080, 37.500], ["M9", 557.080, 87.500], ["M9", 607.080, 37.500], ["M9", 607.080, 87.500],
+    ["M9", 657.080, 37.500], ["M9", 657.080, 87.500],
+]

@@ -77,9 +77,14 @@ proc swap_scan_flops {} {
     set placed [$inst isPlaced]
     set location [$inst getLocation]
     set orient [$inst getOrient]
+    set group [$inst getGroup]
 
+    # Keep the flop in its placement group, or the group's region loses it
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
     dict for {pin net} $nets {
       if {$net ne "NULL"} {
         [$scan findITerm $pin] connect $net

@@ -138,13 +138,50 @@ proc file_text {path} {
   return $text
 }
 
+# Timing object of an endpoint as check_setup names it
+proc endpoint_object {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] > 0} {
+    return $pins
+  }
+  return [get_ports -quiet $name]
+}
+
+# Whether a set_max_delay bounds every path into an endpoint
+proc bounded_by_max_delay {name} {
+  set endpoint [endpoint_object $name]
+  if {[llength $endpoint] == 0} {
+    return 0
+  }
+  with_output_to_variable text {report_checks -to $endpoint -path_delay max -format full}
+  return [regexp -line {^\s*\S+\s+\S+\s+max_delay\s*$} $text]
+}
+
 # Constraint coverage
+# An asynchronous input is bounded by set_max_delay alone, which check_setup still lists as
+# unconstrained, so such an endpoint is accepted once a path with that bound reaches it.
 proc check_constraints {stage} {
   set report [file join $::report_dir $stage.check_setup.rpt]
   tee -file $report -quiet \
     {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
-  if {[regexp -line {^Warning: .*$} [file_text $report] first]} {
-    stage_fail "check_setup: $first (see $report)"
+  set listing ""
+  set bounded {}
+  foreach line [split [file_text $report] \n] {
+    if {[regexp {^Warning: } $line]} {
+      set listing [expr {[string match {*unconstrained endpoint*} $line] ? "endpoints" : "other"}]
+      if {$listing eq "other"} {
+        stage_fail "check_setup: $line (see $report)"
+      }
+    } elseif {$listing eq "endpoints" && [string trim $line] ne ""} {
+      set name [string trim $line]
+      if {![bounded_by_max_delay $name]} {
+        stage_fail "check_setup: endpoint $name is unconstrained (see $report)"
+      }
+      lappend bounded $name
+    }
+  }
+  if {[llength $bounded] > 0} {
+    stage_note "bounded by set_max_delay only: [join $bounded {, }]"
   }
 
   set report [file join $::report_dir $stage.unconstrained.rpt]
@@ -302,14 +339,39 @@ proc core_utilization {} {
   return [expr {100.0 * $used / $core_area}]
 }
 
+# Standard cells and taps over the rows
+# A notched core or one that is mostly blocks reads better this way than over its bounding box.
+proc row_utilization {} {
+  set block [design_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+      continue
+    }
+    set used [expr {$used + [master_area $master]}]
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+  }
+  return [expr {100.0 * $used / $row_area}]
+}
+
 proc report_cell_counts {stage} {
   set report [file join $::report_dir $stage.cells.rpt]
   tee -file $report {report_cell_usage}
-  puts [format "UTILIZATION %s %.2f%%" $stage [core_utilization]]
+  if {[info exists ::utilization_over_rows] && $::utilization_over_rows} {
+    puts [format "UTILIZATION %s %.2f%% of the rows" $stage [row_utilization]]
+  } else {
+    puts [format "UTILIZATION %s %.2f%%" $stage [core_utilization]]
+  }
 }
 
 # Failing hold endpoints by kind, at each corner
-# An endpoint counts under ports when its worst path starts at a port, whatever it ends at.
+# An endpoint counts under ports when its worst path starts or ends at a port.
 proc report_hold_groups {stage} {
   foreach corner $::view_corners {
     set counts [dict create ports 0 scan_in 0 macro 0 registers 0]
@@ -324,9 +386,11 @@ proc report_hold_groups {stage} {
       set end [get_property $path endpoint]
       if {[get_property $start direction] eq "input" && [llength [get_ports -quiet [get_full_name $start]]]} {
         set kind ports
+      } elseif {[llength [get_ports -quiet [get_full_name $end]]]} {
+        set kind ports
       } elseif {[get_property $end lib_pin_name] eq "SI"} {
         set kind scan_in
-      } elseif {[[[design_block] findInst [get_full_name [get_property $end instance]]] getMaster] isBlock]} {
+      } elseif {[[[ord::get_db] findMaster [get_property [get_property $end instance] ref_name]] isBlock]} {
         set kind macro
       } else {
         set kind registers

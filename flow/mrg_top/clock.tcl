@@ -15,23 +15,27 @@ set clock_max_skew 30
 set sram_clock_lead 70
 
 # The SRAM read data, 240 ps after its clock, must still meet hold at the aligned register at SS,
-# so the lead there is held to 190 ps with delay buffers in front of the SRAM's own buffer.
+# so the lead there is held to 190 ps with delay buffers in the SRAM branch.
 set sram_clock_lead_limit 190
 set sram_clock_pins {wclk rclk}
+set sram_trunk_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_delay_buffer BUFx4_ASAP7_75t_L
 
 # Partition clock pins
+# A partition may run late at SS, where the instruction-word ports had 120 ps of setup to spare
+# after the tree, but not ahead of its FF target, where their hold is decided.
 set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_clock_tolerance 15.0
-
-# Price clock wires on M5
-set_wire_rc -clock -layer M5
+set partition_clock_fast_margin 20.0
+set partition_clock_slow_limit 80.0
 
 # Take the SRAM clock pins off the tree
-# The tree builder would balance the SRAMs with the registers, so each gets its own buffer
+# The tree builder would balance the SRAMs with the registers, so they get a branch of their own
 # afterwards. The partitions stay on the tree, which balances each clk pin against the insertion
 # delay in the partition's timing view.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -54,28 +58,6 @@ proc sta_pin {iterm} {
 # Rising clock arrival at an instance pin, the latest over the corners
 proc pin_arrival {iterm} {
   return [get_property [sta_pin $iterm] arrival_max_rise]
-}
-
-proc is_buffer {inst} {
-  set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
-  return [expr {[llength $cell] > 0 && [get_property [lindex $cell 0] is_buffer]}]
-}
-
-# Collect the nets of the ungated tree, each with its driver and the net that feeds it
-proc tree_taps {net} {
-  set taps [dict create]
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-        set output [[$iterm getInst] getFirstOutput]
-        dict set taps [$output getNet] [list $output $net {*}[[$iterm getInst] getLocation]]
-        lappend nets [$output getNet]
-      }
-    }
-  }
-  return $taps
 }
 
 # Find the registers that launch data into an SRAM
@@ -103,12 +85,62 @@ proc feeding_registers {net {depth 6}} {
   return $registers
 }
 
-set taps [tree_taps [[$block findBTerm $clock_port] getNet]]
+# Place a buffer of the SRAM branch
+proc branch_buffer {name master_name feed x y} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
 
-# Give each SRAM a buffer on the latest tap that still gives its lead at FF
-# The lead counts from the earliest register that launches data into the SRAM. The candidates are
-# the nets from the root down to the tap nearest the SRAM, whose arrivals rise along the way, so
-# the choice is a binary search with a timing update at each step.
+# Delay a branch buffer by one more buffer in front of it
+proc delay_branch {buffer name} {
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  lassign [$buffer getLocation] x y
+  set delay [branch_buffer $name $::sram_delay_buffer $feed $x $y]
+  $input disconnect
+  $input connect [[$delay getFirstOutput] getNet]
+  estimate_parasitics -placement
+}
+
+# Branch the SRAM clocks off the clock port
+# A buffer beside the register tree's root takes the port net and drives one wire to a trunk
+# buffer in the middle of the SRAM columns, which feeds a buffer beside each SRAM's clock pins.
+# Hung on a tap of the register tree instead, the twelve SRAM wires loaded that tap and made
+# every register 90 ps later at SS.
+set port_net [[$block findBTerm $clock_port] getNet]
+set root_buffer ""
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+lassign [$root_buffer getLocation] root_x root_y
+set low_x 1e30
+set high_x -1e30
+set low_y 1e30
+set high_y -1e30
+foreach inst $srams {
+  set box [$inst getBBox]
+  set low_x [expr {min($low_x, [$box xMin])}]
+  set high_x [expr {max($high_x, [$box xMax])}]
+  set low_y [expr {min($low_y, [$box yMin])}]
+  set high_y [expr {max($high_y, [$box yMax])}]
+}
+set trunk_root [branch_buffer sram_clock_root $sram_trunk_buffer $port_net $root_x $root_y]
+set trunk [branch_buffer sram_clock_trunk $sram_trunk_buffer [[$trunk_root getFirstOutput] getNet] \
+  [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}]]
+set trunk_net [[$trunk getFirstOutput] getNet]
+
+# Give each SRAM a buffer in the channel beside its clock pins
+# The lead counts from the earliest register that launches data into the SRAM.
+set sram_leads {}
+set gap [expr {round($macro_halo * $dbu)}]
 foreach inst $srams {
   set launch 1e30
   set slow_launch 1e30
@@ -121,65 +153,63 @@ foreach inst $srams {
       }
     }
   }
-  set target [expr {$launch - $sram_clock_lead}]
   set pins [lmap name $sram_clock_pins {$inst findITerm $name}]
   lassign [[lindex $pins 0] getAvgXY] found x y
-
-  set nearest ""
-  set nearest_distance 1e30
-  dict for {net tap} $taps {
-    lassign $tap output feed tap_x tap_y
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $net
-      set nearest_distance $distance
-    }
+  set box [$inst getBBox]
+  set width [[[ord::get_db] findMaster $sram_clock_buffer] getWidth]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $gap - $width}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
   }
-  set chain [list $nearest]
-  while {[dict exists $taps [lindex $chain 0]] && [dict exists $taps [lindex [dict get $taps [lindex $chain 0]] 1]]} {
-    set chain [linsert $chain 0 [lindex [dict get $taps [lindex $chain 0]] 1]]
-  }
-
+  set index [llength $sram_leads]
+  set buffer [branch_buffer sram_clock_$index $sram_clock_buffer $trunk_net $x $y]
   foreach pin $pins {
-    $pin connect [lindex $chain 0]
+    $pin connect [[$buffer getFirstOutput] getNet]
   }
-  set names [lmap pin $pins {string cat [$inst getName] / [[$pin getMTerm] getName]}]
-  set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $sram_clock_buffer \
-    -load_pins [get_pins $names] -buffer_name sram_clock -net_name sram_clock]]]
-  set input [$buffer findITerm A]
+  lappend sram_leads [list $inst $buffer [lindex $pins 0] $launch $slow_launch]
+}
+estimate_parasitics -placement
 
-  set low 0
-  set high [expr {[llength $chain] - 1}]
-  while {$low < $high} {
-    set middle [expr {($low + $high + 1) / 2}]
-    $input disconnect
-    $input connect [lindex $chain $middle]
-    estimate_parasitics -placement
-    if {[clock_pin_arrival [sta_pin [lindex $pins 0]] $fast_corner] <= $target} {
-      set low $middle
-    } else {
-      set high [expr {$middle - 1}]
-    }
+proc sram_lead {entry corner} {
+  lassign $entry inst buffer pin launch slow_launch
+  if {$corner eq $::fast_corner} {
+    return [expr {$launch - [clock_pin_arrival [sta_pin $pin] $::fast_corner]}]
   }
-  $input disconnect
-  $input connect [lindex $chain $low]
-  estimate_parasitics -placement
+  return [expr {$slow_launch - [pin_arrival $pin]}]
+}
 
-  # Delay the branch while the SS lead is over its limit and the FF lead can spare a buffer
+# Delay the trunk while every SS lead is over its limit and every FF lead can spare a buffer
+set trunk_delays 0
+while {$trunk_delays < 12} {
+  set slow_least 1e30
+  set fast_least 1e30
+  foreach entry $sram_leads {
+    set slow_least [expr {min($slow_least, [sram_lead $entry $slow_corner])}]
+    set fast_least [expr {min($fast_least, [sram_lead $entry $fast_corner])}]
+  }
+  if {$slow_least <= $sram_clock_lead_limit || $fast_least < $sram_clock_lead + 15.0} {
+    break
+  }
+  delay_branch $trunk sram_trunk_delay_$trunk_delays
+  incr trunk_delays
+}
+puts "SRAM trunk with $trunk_delays delay buffers"
+
+# Delay each SRAM's own buffer the same way
+foreach entry $sram_leads {
+  lassign $entry inst buffer
   set added 0
   while {$added < 6} {
-    set fast_lead [expr {$launch - [clock_pin_arrival [sta_pin [lindex $pins 0]] $fast_corner]}]
-    set slow_lead [expr {$slow_launch - [pin_arrival [lindex $pins 0]]}]
-    if {$slow_lead <= $sram_clock_lead_limit || $fast_lead < $sram_clock_lead + 15.0} {
+    if {[sram_lead $entry $slow_corner] <= $sram_clock_lead_limit
+        || [sram_lead $entry $fast_corner] < $sram_clock_lead + 15.0} {
       break
     }
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [sta_pin $input] \
-      -buffer_name sram_delay -net_name sram_delay
-    estimate_parasitics -placement
+    delay_branch $buffer [$buffer getName]_delay_$added
     incr added
   }
-  puts [format "%s on %s with %d delay buffers, lead %.1f ps at %s and %.1f ps at %s" [$inst getName] \
-    [[lindex $chain $low] getName] $added $fast_lead $fast_corner $slow_lead $slow_corner]
+  puts [format "%s with %d delay buffers, lead %.1f ps at %s and %.1f ps at %s" [$inst getName] $added \
+    [sram_lead $entry $fast_corner] $fast_corner [sram_lead $entry $slow_corner] $slow_corner]
 }
 
 # Read a block's insertion delay from its timing view
@@ -201,31 +231,55 @@ proc view_insertion {liberty} {
 
 # Delay each partition clock pin to its insertion delay ahead of the registers
 # The tree builder clocked the eastern partitions up to 90 ps earlier than their views ask, which
-# showed as hold misses on the instruction-word ports. Buffers in front of the pin take up the
-# difference.
-set arrivals {}
+# showed as hold misses on the instruction-word ports. Buffers beside the pin take up the
+# difference. Each corner has its own view and its own register mean, and the partition's
+# insertion scales more from FF to SS than the top's tree, so the FF target decides.
+set register_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  set inst [$block findInst [get_full_name [get_property $pin instance]]]
-  if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
-    lappend arrivals [get_property $pin arrival_max_rise]
+  if {![[[ord::get_db] findMaster [get_property [get_property $pin instance] ref_name]] isBlock]} {
+    lappend register_pins $pin
   }
 }
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set insertion [view_insertion $macro_liberty($partition_master)]
-set partition_target [expr {$register_mean - $insertion}]
+set partition_target {}
+foreach corner [list $slow_corner $fast_corner] {
+  set total 0.0
+  foreach pin $register_pins {
+    set total [expr {$total + [clock_pin_arrival $pin $corner]}]
+  }
+  set insertion [view_insertion $macro_corner_liberty($partition_master,$corner)]
+  dict set partition_target $corner [expr {$total / [llength $register_pins] - $insertion}]
+}
+set slow_target [dict get $partition_target $slow_corner]
+set fast_target [dict get $partition_target $fast_corner]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition_master} {
     continue
   }
-  set pin [$inst findITerm $clock_port]
   set name "[$inst getName]/$clock_port"
+  set pin [get_pins $name]
+  lassign [[$inst findITerm $clock_port] getAvgXY] found pin_x
+  set above [expr {[[$inst getBBox] yMax] + round($macro_halo * $dbu)}]
   set added 0
-  while {[pin_arrival $pin] < $partition_target - $partition_clock_tolerance && $added < 8} {
-    insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins $name] \
-      -buffer_name partition_clock -net_name partition_clock
+  while {$added < 8} {
+    set slow_arrival [clock_pin_arrival $pin $slow_corner]
+    set fast_arrival [clock_pin_arrival $pin $fast_corner]
+    if {$slow_arrival >= $slow_target - $partition_clock_tolerance
+        && $fast_arrival >= $fast_target + $partition_clock_fast_margin} {
+      break
+    }
+    if {$slow_arrival > $slow_target + $partition_clock_slow_limit} {
+      break
+    }
+    set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $partition_clock_buffer \
+      -load_pins $pin -buffer_name partition_clock -net_name partition_clock]]]
+    $buffer setLocation $pin_x $above
+    $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
     incr added
   }
-  puts [format "%s clocked at %.1f ps with %d added buffers, aimed at %.1f ps" [$inst getName] \
-    [pin_arrival $pin] $added $partition_target]
+  puts [format "%s clocked at %.1f ps at %s and %.1f ps at %s with %d added buffers, aimed at %.1f and %.1f ps" \
+    [$inst getName] [clock_pin_arrival $pin $slow_corner] $slow_corner [clock_pin_arrival $pin $fast_corner] \
+    $fast_corner $added $slow_target $fast_target]
 }
+global_connect
+estimate_parasitics -placement

@@ -6,11 +6,15 @@ set slow_corner SS
 set fast_corner FF
 
 # Partition abstract
-# The top reads each partition as a hardened block, timed by the slow view of its abstract.
+# The top reads each partition as a hardened block, with the partition's own view at each corner.
 set partition_abstract_dir [file normalize [file join [file dirname [info script]] .. .. build mrg_partition abstract]]
 lappend level_macros(mrg_top) mrg_partition
 set macro_lef(mrg_partition) [file join $partition_abstract_dir mrg_partition.lef]
 set macro_liberty(mrg_partition) [file join $partition_abstract_dir mrg_partition_ss.lib]
+foreach corner {SS TT FF} {
+  set macro_corner_liberty(mrg_partition,$corner) \
+    [file join $partition_abstract_dir mrg_partition_[string tolower $corner].lib]
+}
 
 # Die and partition row
 set site_name asap7sc7p5t
@@ -48,23 +52,36 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Power grid
+# The finishing stage feeds its drop estimate at each bump over a square of the strap width.
 set bump_pitch 50.0
+set bump_size 1.6
+set supply_voltage 0.63
 
 # Scan
 set scan_flop_pattern {^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$}
 set scan_twin_format {SDFHx%s_%s}
 set scan_twin_pattern {^SDFHx[0-9]_ASAP7_75t_[A-Z]+$}
-set scan_exclude_pattern {}
+# The reset synchronizer stays off the chains, so that no chain ends on its first stage.
+set scan_exclude_pattern {^u_reset_sync\.}
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chain_count 6
 set scan_chain_limit 500
 
+# Shift mode is not timed in the layout stages. Flat timing of the routed top found the enable
+# 22 ps short of hold at FF on the flops nearest its port, and four buffers behind the port
+# buffer add about 40 ps there.
+set scan_enable_delay_buffers 4
+set scan_enable_delay_cell BUFx2_ASAP7_75t_R
+
 # Placement
-# The setup target after placement is 5% of the 943 ps period, in ps.
+# The setup target after placement is 5% of the 943 ps period, in ps. Utilization is read over
+# the rows, because the partitions and SRAMs cover most of the notched core.
 set place_density 0.60
 set place_setup_target -47
+set place_repair_setup 1
+set utilization_over_rows 1
 
 # Setup margins of the estimates
 # The worst setup slack of each stage at SS must lie within its margin of the extracted slack
@@ -74,3 +91,9 @@ set place_setup_target -47
 set place_setup_margin 47
 set cts_setup_margin 35
 set grt_setup_margin 25
+
+# Global routing
+# The global routes put the register tree 50 ps later at SS and 30 ps more skewed than extraction
+# after detailed routing did. Hold repaired on them added about 4,000 buffers on the ports that the
+# routed design did not need, so hold is repaired once, behind the clock tree.
+set grt_repair_hold 0

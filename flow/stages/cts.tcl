@@ -25,6 +25,23 @@ set setup_margin 10
 set hold_margin 5
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Pad the scan enable behind its port buffer where the level asks for it
+# These stages time the functional mode only, in which the enable is constant, so its hold in
+# shift mode is met by a fixed delay at the root of its tree.
+if {[info exists scan_enable_delay_buffers]} {
+  set enable_net [[[design_block] findBTerm $scan_enable_port] getNet]
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set enable_net [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+  for {set i 0} {$i < $scan_enable_delay_buffers} {incr i} {
+    insert_buffer -buffer_cell $scan_enable_delay_cell -net [get_nets [$enable_net getName]] \
+      -buffer_name ${scan_enable_port}_delay -net_name ${scan_enable_port}_delayed
+  }
+  stage_note "scan enable delayed by $scan_enable_delay_buffers buffers"
+}
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   stage_fail "placement is not legal: $message"

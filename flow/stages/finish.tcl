@@ -32,8 +32,8 @@ save_stage final
 write_verilog -remove_cells [concat [list $tap_master] $filler_cells] [file join $build_dir final.v]
 
 # List the views for the GDS merge
-# A hardened level below is taken from its own build. A macro without a layout stays an empty cell,
-# which sign-off takes as a black box with its LEF pins.
+# A hardened level below is taken from its own build, with the macros that stay empty in it. A macro
+# without a layout stays an empty cell, which sign-off takes as a black box with its LEF pins.
 set handle [open [file join $build_dir final.merge] w]
 foreach lef [concat [list $tech_lef] $cell_lefs] {
   puts $handle "lef $lef"
@@ -41,7 +41,13 @@ foreach lef [concat [list $tech_lef] $cell_lefs] {
 foreach flavour $threshold_flavours {
   puts $handle "gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds"
 }
-foreach macro $level_macros($level) {
+set block_masters {}
+foreach inst [[design_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend block_masters [[$inst getMaster] getName]
+  }
+}
+foreach macro [lsort -unique $block_masters] {
   puts $handle "lef $macro_lef($macro)"
   if {[info exists macro_gds($macro)]} {
     puts $handle "gds $macro_gds($macro)"
@@ -49,6 +55,14 @@ foreach macro $level_macros($level) {
     puts $handle "gds $platform_dir/gds/$macro.gds"
   } elseif {[file exists [file join $flow_root build $macro final.gds]]} {
     puts $handle "gds [file join $flow_root build $macro final.gds]"
+    set block_merge [file join $flow_root build $macro final.merge]
+    if {[file exists $block_merge]} {
+      foreach line [split [file_text $block_merge] \n] {
+        if {[lindex $line 0] eq "empty"} {
+          puts $handle $line
+        }
+      }
+    }
   } else {
     puts $handle "empty $macro"
   }
@@ -67,3 +81,24 @@ check_constraints final
 report_clock_tree final
 report_stage_timing final
 report_hold_groups final
+
+# Estimate the static drop from the bump sites
+# Only a level with bumps of its own has this file, written by its floorplan. The kit gives M8 and M9
+# no resistance, so the extraction rules' values are set first.
+set bump_file [file join $build_dir bumps.toml]
+if {[file exists $bump_file]} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set bump_text [file_text $bump_file]
+  foreach net_name {VDD VSS} volts [list $supply_voltage 0.0] {
+    regexp -line "^sources\\.$net_name = (.*)\$" $bump_text -> points
+    set vsrc [file join $report_dir $net_name.vsrc]
+    set handle [open $vsrc w]
+    foreach {match x y} [regexp -all -inline {\["[A-Z0-9]+", ([0-9.]+), ([0-9.]+)\]} $points] {
+      puts $handle "$x, $y, $bump_size, $volts"
+    }
+    close $handle
+    analyze_power_grid -net $net_name -corner $slow_corner -vsrc $vsrc \
+      -voltage_file [file join $report_dir $net_name.voltage.csv]
+  }
+}

@@ -10,21 +10,28 @@ apply_tech
 read_clocked_constraints $main_mode
 
 # Route globally
-# A quarter of each layer is kept back for the detailed router, as in the kit's own set-up.
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+# A quarter of each layer is kept back for the detailed router, as in the kit's own set-up, unless
+# the level sets its own share.
+if {![info exists grt_layer_adjustment]} {
+  set grt_layer_adjustment 0.25
+}
+set_global_routing_layer_adjustment M2-$top_signal_layer $grt_layer_adjustment
 set guides [file join $build_dir grt.guide]
 global_route -guide_file $guides -congestion_report_file [file join $report_dir grt.congestion.rpt] -verbose
 estimate_parasitics -global_routing
 report_stage_timing grt_unrepaired
 
 # Repair on the routed estimate
-# The margins cover what detailed routing and extraction can still cost.
+# The margins cover what detailed routing and extraction can still cost. A level whose clock the
+# estimate misjudges keeps the hold repair of its clock tree stage.
 set setup_margin 5
 set hold_margin 5
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists grt_repair_hold] || $grt_repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental -guide_file $guides -congestion_report_file [file join $report_dir grt.congestion.rpt]
 if {[catch {check_placement -verbose} message]} {

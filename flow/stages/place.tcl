@@ -34,6 +34,12 @@ estimate_parasitics -placement
 repair_design -case_ports
 report_scan_enable_tree
 
+# Repair setup where the level asks for it
+# The top's long spine and request wires are still unbuffered for timing after repair_design.
+if {[info exists place_repair_setup] && $place_repair_setup} {
+  repair_timing -setup
+}
+
 # Legalize
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
