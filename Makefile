@@ -10,7 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
-.PHONY: FORCE help synth reference equiv timing early clean
+.PHONY: FORCE help synth reference equiv timing early clean test trace-check script-tests handoff signoff
 
 FORCE:
 
@@ -111,6 +111,43 @@ trace-check: ## run bench runs four-state and check their traces against the mod
 	  python3 model/check_trace.py --progress 0 $$trace || exit 1; \
 	  python3 scripts/check_reset_x.py $$trace || exit 1; \
 	done
+
+# Hand-off views of each level
+# The partition's LEF and timing views come from its abstract, the top's from its own layout. Each level
+# hands off its GDS, final netlist, extracted SPEF and the SDC of each mode.
+HANDOFF := build/handoff
+handoff: ## copy the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff
+	@for level in $(LEVELS); do \
+	  for file in final.gds final.v final.spef final.def; do \
+	    test -f build/$$level/$$file || { echo "handoff: build/$$level/$$file is missing, run make finish LEVEL=$$level"; exit 1; }; \
+	  done; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	  test -f build/$$level/abstract/$$level.lef \
+	    || { echo "handoff: run make abstract LEVEL=$$level ABSTRACT_STAGE=final"; exit 1; }; \
+	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  echo "handoff: $$level"; \
+	done
+	@ls -l $(HANDOFF)/*
+
+# Whole sign-off of both levels from the committed files
+# The partition is built and signed off first, because the top takes its views and its verdict.
+signoff: ## build both levels to GDS and run the whole sign-off and the project's own checks on each
+	$(MAKE) finish LEVEL=mrg_partition
+	$(MAKE) abstract LEVEL=mrg_partition ABSTRACT_STAGE=final
+	signoff run signoff/mrg_partition.toml -j $(THREADS)
+	$(MAKE) finish LEVEL=mrg_top
+	$(MAKE) abstract LEVEL=mrg_top ABSTRACT_STAGE=final
+	signoff run signoff/mrg_top.toml -j $(THREADS)
+	$(MAKE) handoff
+	$(MAKE) scan-shift LEVEL=mrg_partition
+	$(MAKE) scan-shift LEVEL=mrg_top
+	$(MAKE) measure LEVEL=mrg_partition
+	$(MAKE) measure LEVEL=mrg_top
+	$(MAKE) flat-timing
+	$(MAKE) stage-margins LEVEL=mrg_partition
+	$(MAKE) correlate-slack LEVEL=mrg_partition
 
 # Project tests, as CI runs them
 test: ## run the project's tests: sign-off function checks, traces, partition placement and early checks
