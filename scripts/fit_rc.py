@@ -2,6 +2,7 @@
 """Per-layer wire resistance and capacitance fitted to extraction."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -160,6 +161,36 @@ def read_spef_totals(spef_path):
     return totals
 
 
+def read_route_basis(folder, names):
+    """Global-route capacitance and resistance of every net with a unit value on one layer or cut.
+
+    With 1 fF/um and 1 kohm/um on a layer and nothing elsewhere, the totals are the lengths of the net's
+    global route on that layer that the estimate prices for capacitance and for resistance. The first
+    reads 5 to 20% longer, so each fit takes its own. With 1 kohm on a cut alone, the resistance is the
+    net's via count there."""
+    basis = {}
+    for name in names:
+        path = os.path.join(folder, f"{name}.spef")
+        if not os.path.exists(path):
+            progress(f"no global-route estimate for {name} in {folder}")
+            continue
+        for net, values in read_spef_totals(path).items():
+            basis.setdefault(net, {})[name] = values
+    return basis
+
+
+def fold_vias(layer_fit, via_fit, layers, cuts, layer_lengths, via_counts):
+    """Spread each cut's capacitance over the two layers that it joins, by their lengths."""
+    folded = dict(zip(layers, layer_fit))
+    for cut, capacitance, count in zip(cuts, via_fit, via_counts):
+        joined = [f"M{cut[1:]}", f"M{int(cut[1:]) + 1}"]
+        joined = [layer for layer in joined if layer in folded and layer_lengths[layer] > 0.0]
+        length = sum(layer_lengths[layer] for layer in joined)
+        for layer in joined:
+            folded[layer] += capacitance * count / length
+    return [folded[layer] for layer in layers]
+
+
 def nonnegative_fit(matrix, target, columns):
     """Least squares, dropping any column whose coefficient comes out negative and fitting again."""
     active = list(range(len(columns)))
@@ -178,6 +209,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--spef", required=True, help="extracted SPEF of the routed design")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF written from the same database")
+    parser.add_argument("--route-basis", required=True,
+                        help="folder of global-route estimates with unit values, one SPEF per layer and cut")
     parser.add_argument("--platform-rc", required=True, help="the kit's setRC.tcl, for M1, vias and unfitted layers")
     parser.add_argument("--run", required=True, help="name of the run that the table comes from")
     parser.add_argument("--out", help="wire_rc.tcl to write")
@@ -212,7 +245,7 @@ def main():
     resistances = np.array(resistances)
     progress(f"fitting {len(rows)} nets on {', '.join(columns)}")
 
-    # Fit each net's totals against its length per layer and its vias per cut layer
+    # Fit each net's totals against its detailed routes, for the placement values
     cap_fit = nonnegative_fit(matrix, caps, columns)
     res_fit = nonnegative_fit(matrix, resistances, columns)
     for name, fit, target in (("capacitance", cap_fit, caps), ("resistance", res_fit, resistances)):
@@ -222,19 +255,66 @@ def main():
         progress(f"{name}: r2 {explained:.4f}, sum {(matrix @ fit).sum() / target.sum():.3f} of extracted, "
                  f"90th percentile of net error {100 * spread:.1f}%")
 
-    # Fitted layers and vias beside the kit values
-    fitted = {}
+    # Detailed-route fit beside the kit values
     print(f"{'layer':6} {'length um':>11} {'R ohm/um':>9} {'kit':>7} {'C fF/um':>8} {'kit':>7}")
     for index, column in enumerate(layers):
         kit_r, kit_c = platform.get(column, (0.0, 0.0))
         print(f"{column:6} {matrix[:, index].sum():11.0f} {1e3 * res_fit[index]:9.2f} {1e3 * kit_r:7.2f} "
               f"{cap_fit[index]:8.4f} {kit_c:7.4f}")
-        if column in FIT_LAYERS:
-            fitted[column] = (res_fit[index], cap_fit[index])
     print(f"{'via':6} {'count':>11} {'R ohm':>9} {'kit':>7} {'C fF':>8}")
     for index, column in enumerate(cuts, start=len(layers)):
         print(f"{column:6} {int(matrix[:, index].sum()):11d} {1e3 * res_fit[index]:9.2f} "
               f"{1e3 * platform_vias.get(column, 0.0):7.2f} {cap_fit[index]:8.4f}")
+
+    # Global-route lengths of the same nets
+    progress(f"reading global-route estimates in {args.route_basis}")
+    basis = read_route_basis(args.route_basis, layers + cuts)
+    names = [name for name, (lengths, _) in wires.items()
+             if name in totals and name in basis and uses[name] in ("SIGNAL", "CLOCK")
+             and sum(lengths.values()) >= MINIMUM_LENGTH_UM]
+    route_caps = np.array([[basis[name].get(layer, (0.0, 0.0))[0] for layer in layers] for name in names])
+    route_lengths = np.array([[basis[name].get(layer, (0.0, 0.0))[1] for layer in layers] for name in names])
+    route_vias = np.array([[basis[name].get(cut, (0.0, 0.0))[1] for cut in cuts] for name in names])
+    net_caps = np.array([totals[name][0] for name in names])
+    net_resistances = np.array([totals[name][1] for name in names])
+    clock = np.array([uses[name] == "CLOCK" for name in names])
+    progress(f"fitting {len(names)} nets on their global routes")
+
+    # Fit the capacitance to the global routes, which the routed estimate prices
+    # The estimate carries no via capacitance, so each cut's fitted share is spread over the two
+    # layers that it joins.
+    route_matrix = np.hstack([route_caps, route_vias])
+    route_cap_fit = nonnegative_fit(route_matrix, net_caps, columns)
+    layer_lengths = dict(zip(layers, route_caps.sum(axis=0)))
+    layer_caps = fold_vias(route_cap_fit[:len(layers)], route_cap_fit[len(layers):], layers, cuts,
+                           layer_lengths, route_vias.sum(axis=0))
+
+    # Fit the resistance with the kit's via values, which the estimate carries
+    via_resistances = np.array([platform_vias.get(cut, 0.0) for cut in cuts])
+    layer_resistances = nonnegative_fit(route_lengths, net_resistances - route_vias @ via_resistances, layers)
+
+    # Judge the routed estimate of every net with the fitted layers
+    estimate_caps = route_caps @ np.array(layer_caps)
+    estimate_resistances = route_lengths @ layer_resistances + route_vias @ via_resistances
+    for name, estimate, target in (("capacitance", estimate_caps, net_caps),
+                                   ("resistance", estimate_resistances, net_resistances)):
+        spread = np.percentile(np.abs(estimate - target) / np.maximum(target, 1e-12), 90)
+        progress(f"routed estimate of {name}: {estimate[~clock].sum() / target[~clock].sum():.3f} of extracted "
+                 f"on signal nets, {estimate[clock].sum() / target[clock].sum():.3f} on clock nets, "
+                 f"90th percentile of net error {100 * spread:.1f}%")
+
+    # Global-route fit beside the kit values
+    fitted = {}
+    print(f"{'layer':6} {'global um':>11} {'R ohm/um':>9} {'kit':>7} {'C fF/um':>8} {'kit':>7}")
+    for index, column in enumerate(layers):
+        kit_r, kit_c = platform.get(column, (0.0, 0.0))
+        print(f"{column:6} {layer_lengths[column]:11.0f} {1e3 * layer_resistances[index]:9.2f} {1e3 * kit_r:7.2f} "
+              f"{layer_caps[index]:8.4f} {kit_c:7.4f}")
+        if column in FIT_LAYERS:
+            fitted[column] = (layer_resistances[index], layer_caps[index])
+    print(f"{'via':6} {'global':>11} {'C fF':>8}")
+    for index, column in enumerate(cuts):
+        print(f"{column:6} {int(route_vias[:, index].sum()):11d} {route_cap_fit[len(layers) + index]:8.4f}")
 
     # Layers without wires keep the kit's values
     unfitted = [layer for layer in FIT_LAYERS if layer not in fitted]
@@ -273,9 +353,10 @@ def write_table(args, fitted, unfitted, wire_values):
         "",
         "# Layers fitted to extraction",
         f"# Written by scripts/fit_rc.py from {args.run}.",
-        "# Each net's extracted total resistance and capacitance is fitted by least squares to its routed",
-        "# length on each layer and its vias on each cut layer. The fitted via resistances agree with the",
-        "# kit values, which stay. The via capacitance is left out, because the estimates carry none.",
+        "# Each net's extracted total resistance and capacitance is fitted by least squares to its global-route",
+        "# length on each layer and its vias on each cut layer, as the routed estimate prices them. The estimate",
+        "# carries no via capacitance, so each cut's share is spread over the two layers that it joins. The via",
+        "# resistances keep the kit values.",
         "# Units are kohm and fF per um.",
     ]
     if unfitted:
@@ -286,7 +367,8 @@ def write_table(args, fitted, unfitted, wire_values):
     lines += [
         "",
         "# Placement estimates",
-        "# Signal and clock wires take the fitted layers and vias of each kind, per um of its routed length.",
+        "# Signal and clock wires take the detailed-route fit of layers and vias, per um of each kind's",
+        "# routed length.",
     ]
     for use in ("signal", "clock"):
         resistance, capacitance = wire_values[use.upper()]
