@@ -38,3 +38,11 @@ flat-timing: ## time the top and its partitions flat at SS and FF in every mode,
 	  done; \
 	done; \
 	exit $$failed
+
+# Hold at the SRAM inputs of LEVEL's final layout, and the hold buffers that drive them
+sram-hold: ## report the worst hold slack at the SRAM input pins of LEVEL's final layout
+	@test -f $(BUILD)/final.odb || { echo "sram-hold: $(BUILD)/final.odb is missing"; exit 1; }
+	@$(PNR_RUN) scripts/sram_hold.tcl > $(BUILD)/sram_hold.log 2>&1; \
+	status=$$?; \
+	grep -E '^(SRAM_HOLD|ERROR)' $(BUILD)/sram_hold.log; \
+	exit $$status
