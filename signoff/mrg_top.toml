@@ -40,6 +40,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and passes the two-stage reset_sync"
 
+# The synchronizer stays out of the scan chains, so scan shift sees the same crossing
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "rst_n is asynchronous at the pin and passes the two-stage reset_sync, whose flops are not scanned"
+
 # Scan flops and chains are added in layout
 [[inserted]]
 hold = { scan_en = 0 }

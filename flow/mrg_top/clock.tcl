@@ -10,13 +10,14 @@ set clock_max_skew 30
 # SRAM clock lead
 # Each delay-line SRAM is clocked ahead of the registers that launch data into it, so that its
 # 55 ps hold and the 8 ps uncertainty are covered at FF without hold buffers on its inputs. The
-# lead is measured at FF, because the SRAM view is typical at every corner and the wire to an
-# early tap does not speed up with the cells.
+# lead is measured at FF, because the SRAM view is typical at every corner and the branch wires
+# do not speed up with the cells.
 set sram_clock_lead 70
 
 # The SRAM read data, 240 ps after its clock, must still meet hold at the aligned register at SS,
-# so the lead there is held to 190 ps with delay buffers in the SRAM branch.
-set sram_clock_lead_limit 190
+# and the lead comes off the setup of the SRAM inputs there, which had 8 ps left after routing
+# with a lead of 190 ps. Delay buffers in the SRAM branch hold it to 160 ps.
+set sram_clock_lead_limit 160
 set sram_clock_pins {wclk rclk}
 set sram_trunk_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_buffer BUFx4_ASAP7_75t_L
@@ -171,6 +172,7 @@ foreach inst $srams {
 }
 estimate_parasitics -placement
 
+# Lead of an SRAM clock over its earliest launching register at one corner
 proc sram_lead {entry corner} {
   lassign $entry inst buffer pin launch slow_launch
   if {$corner eq $::fast_corner} {

@@ -69,10 +69,10 @@ set scan_out_port scan_out
 set scan_chain_count 6
 set scan_chain_limit 500
 
-# Shift mode is not timed in the layout stages. Flat timing of the routed top found the enable
-# 22 ps short of hold at FF on the flops nearest its port, and four buffers behind the port
-# buffer add about 40 ps there.
-set scan_enable_delay_buffers 4
+# Shift mode is not timed in the layout stages. Sign-off timing of the routed top found the
+# enable up to 44 ps short of hold in shift mode on the flops nearest its port, at every corner.
+# Seven buffers behind the port buffer cover that, and shift setup has over 2 ns to spare.
+set scan_enable_delay_buffers 7
 set scan_enable_delay_cell BUFx2_ASAP7_75t_R
 
 # Placement
@@ -92,8 +92,12 @@ set place_setup_margin 47
 set cts_setup_margin 35
 set grt_setup_margin 25
 
-# Global routing
+# Hold margins
 # The global routes put the register tree 50 ps later at SS and 30 ps more skewed than extraction
 # after detailed routing did. Hold repaired on them added about 4,000 buffers on the ports that the
-# routed design did not need, so hold is repaired once, behind the clock tree.
+# routed design did not need. Hold is repaired behind the clock tree, and once more on the
+# extracted routes, where the skew between gated branches left a few scan links up to 12 ps short
+# at FF. That second repair takes only the ends under its margin, about a dozen.
 set grt_repair_hold 0
+set route_repair_hold 1
+set route_hold_margin 6

@@ -16,6 +16,52 @@ detailed_route -output_drc $drc_report -verbose 1
 set antennas [check_antennas -report_file [file join $report_dir route.antenna.rpt]]
 stage_note "antenna violations after detailed routing: $antennas"
 
+# Repair hold on the extracted routes where the level asks for it
+# Routing moves the skew between gated branches of a large tree by tens of picoseconds, which no
+# margin before it covers. The other cells are locked, so that only the new buffers and the cells
+# that repair resized are placed, and only their nets are routed again.
+if {[info exists route_repair_hold] && $route_repair_hold} {
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing
+  set masters [dict create]
+  foreach inst [[design_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+
+  set touched [dict create]
+  set locked {}
+  foreach inst [[design_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  stage_note "hold repair after routing touched [dict size $touched] nets"
+  detailed_route -output_drc $drc_report -verbose 1
+}
+
 # Count what the router left
 set markers 0
 if {[file exists $drc_report]} {
