@@ -49,9 +49,10 @@ one. The bench runs are named by their plusargs.
      - medium
      - Six chains of the top's own, 38 at the top's ports, with the counts
        confirmed from the synthesized flop counts before pins are placed.
-     - The floorplan and scan check (``scripts/check_floorplan.tcl``), which
-       holds every chain to 500 flops, and the scan shift simulation through
-       all 38 chains
+     - The floorplan and scan check (``make check-floorplan``), which holds
+       every chain to 500 flops, and the scan shift simulation (``make
+       scan-shift``) through the partition's 8 chains and the top's 38, which
+       fails on a netlist with two links swapped
    * - DR-5
      - With reference cluster 0 one cycle off, lane 0 matches itself and wins
        with a stale pointer, while the correct lanes 1 to 3 count errors and
@@ -100,8 +101,9 @@ one. The bench runs are named by their plusargs.
      - low
      - The lead is sized at FF, and registers that drive SRAM pins are never
        SLVT.
-     - Hold at FF in sign-off at both levels, with the worst hold slack and
-       the hold-buffer count at the SRAM inputs in the run record
+     - Hold at FF in sign-off at both levels, and ``make sram-hold``: in the
+       signed-off partition (run p07) the 296 SRAM inputs meet hold with
+       48.8 ps to spare and no hold buffer in front of them
 
 Changes since the review
 ------------------------
