@@ -511,16 +511,16 @@ partition row.
      - Core
      - Area
    * - ``mrg_partition``
-     - 155.574 x 79.920 um
-     - 151.254 x 75.600 um, 2:1
-     - 12,433 um\ :sup:`2` die, 11,435 um\ :sup:`2` core
+     - 155.412 x 79.920 um
+     - 151.092 x 75.600 um, 2:1
+     - 12,421 um\ :sup:`2` die, 11,423 um\ :sup:`2` core
    * - ``mrg_top``
-     - 671.760 x 224.100 um, 3:1, less a notch of 223.776 x 112.050 um
-     - the die less a 4.32 um margin
-     - 125,467 um\ :sup:`2` (150,541 um\ :sup:`2` bounding box)
+     - 672.192 x 224.100 um, 3:1, less a notch of 224.208 x 112.050 um
+     - the die less a 1.08 um margin, with the same notch
+     - 125,516 um\ :sup:`2` die (150,638 um\ :sup:`2` bounding box)
 
 The partitions stand 4.32 um above the south edge with channels of
-10.098 um between them.
+10.044 um between them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -642,13 +642,15 @@ its reason from a report, a review or a failing test.
 Measured size
 ~~~~~~~~~~~~~
 
-The cell and flop counts below come from the first synthesis of the full
-design at SS for 943 ps, before scan, buffering and the clock tree, at a
-``LANE_SPAN`` of 12. The partition comes out well under the planned 23,000
-cells even at the widest accepted span, so ``LANE_SPAN`` stays at 12. The
-top's own logic is likewise under its planned 12,000 cells. Placement adds
-buffers for the fanout of 16 on every bus bit, and those figures are given
-in the run records.
+The cell and flop counts below come from the synthesis of the full design at
+SS for 943 ps, before scan, buffering and the clock tree, at a
+``LANE_SPAN`` of 12, and from the routed layouts of run p09. The partition
+comes out well under the planned 23,000 cells even at the widest accepted
+span, so ``LANE_SPAN`` stays at 12. The top's own logic is likewise under
+its planned 12,000 cells before layout. Layout adds repair buffers for the
+fanout of 16 on every bus bit in the partition and for the 300 to 480 um
+buses of the top, about 25,000 of them, and the block as placed comes close
+to the planned 104,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -656,16 +658,20 @@ in the run records.
    * - Level
      - Planned cells
      - Synthesized cells
+     - Placed cells
      - Flops
    * - ``mrg_partition``
      - 23,000
-     - 13,743
-     - 3,628
+     - 13,755
+     - 17,917
+     - 3,610
    * - ``mrg_top``, own logic
      - 12,000
-     - 7,320
+     - 7,334
+     - 34,433
      - 2,903
    * - Whole block
      - 104,000
-     - 62,292
-     - 17,415
+     - 62,354
+     - 106,101
+     - 17,343
