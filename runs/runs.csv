@@ -4,3 +4,8 @@ p02,055fc0b,mrg_partition,signoff,SS,func,44.7,0,6.3,0,0,,12416,50.6,runs/p02-pa
 p03,56aeed5,mrg_partition,route,SS,func,73.8,0,7.5,0,0,,12433,50.2,runs/p03-partition-rc-fit.rst
 p04,4f82c40,mrg_partition,signoff,SS,shift,81.1,0,-10.1,0,0,18561,12433,50.2,runs/p04-partition-shift-hold-eco.rst
 p07,80f041b,mrg_partition,signoff,SS,func,81.1,0,7.3,0,0,18561,12433,50.2,runs/p07-partition-signoff.rst
+p05,9a2665c,mrg_partition,route,SS,func,31.5,0,8.2,0,0,,,,runs/p05-correlation-attempt-2.rst
+p06,9a2665c,mrg_partition,route,SS,func,58.7,0,7.5,0,0,,12421,,runs/p06-correlation-attempt-3.rst
+p08,5561d0b,mrg_top,route,SS,func,59.9,0,6.2,1702,0,33478,125467,,runs/p08-top-first-pass.rst
+p09,641c854,mrg_partition,signoff,SS,func,66.2,0,6.7,0,0,17917,12421,49.8,runs/p09-both-levels-signoff.rst
+p09,641c854,mrg_top,signoff,SS,func,69.4,0,1.3,,0,34433,125516,,runs/p09-both-levels-signoff.rst
