@@ -51,14 +51,15 @@ The top's whole run was rebuilt on the new partition views and started once
 the partition had passed. When this record was written it had printed::
 
     PASS  lock, size, structure, design, rtl, equiv, bench, coverage, gatesim,
-          crossings, mutants, grid, lvs, parasitics, corners, slack, drc
+          crossings, mutants, grid, lvs, parasitics, corners, slack, drc,
+          power, clocks, exceptions, constrained, sdc, placement
     FAIL  electrical   12 of 13 items passed
           fail port_buffers: 72 ports meet logic with no buffer or pad between:
           insn_word[134], insn_word[1350], insn_word[1351], insn_word[1353],
           insn_word[1354] and 67 more
 
-and had not yet reported placement, power, routing, drop, macros, clocks,
-constraints, exceptions, the level check and the record.
+and had not yet reported routing, the static drop, the macros, the level
+check and the record.
 
 .. list-table:: Top timing in sign-off, extracted
    :header-rows: 1

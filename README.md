@@ -9,7 +9,7 @@ of one hardened partition, `mrg_partition`.
 
 ![Routed top level](doc/images/mrg_top.png)
 
-The partition is signed off: its whole sign-off run ended with SIGNOFF PASS. The top level is **not signed off**, so the block as a whole is not. The top's whole sign-off run passed every check that had finished when this commit was made, except one (72 instruction-word ports without a port buffer), and had not yet reported routing, drop, clocks, constraints and the level check. The figures below come from
+The partition is signed off: its whole sign-off run ended with SIGNOFF PASS. The top level is **not signed off**, so the block as a whole is not. The top's whole sign-off run passed every check that had finished when this commit was made, except one (72 instruction-word ports without a port buffer), and had not yet reported routing, the static drop, the macros and the level check. The figures below come from
 the whole sign-off runs of both levels at commit `641c854` (run p09), and
 the other runs named in `runs/`. The RTL is frozen at commit `ee6e534`.
 
@@ -54,8 +54,9 @@ synthesized netlists.
   the 3,072 `insn_word` ports meet a partition pin with no buffer between
   them. The first pass's layout had a buffer on every port, so a repair
   step of the rebuilt flow removed them. It stands in `signoff/pending`.
-- The same run had not reported routing, static drop, clocks, constraints,
-  exceptions and the level check when this commit was made. The flow's own
+- The same run had not reported routing, the static drop, the macros and
+  the level check when this commit was made. Placement, power, clocks,
+  constraints and exceptions had passed. The flow's own
   drop estimate read about 9% at the delay-line SRAM supply pins in run p08,
   against the top's 2%, so the drop is the likeliest further miss.
 - Requirement 11 is met on the partition and open on the top: estimated and
