@@ -46,6 +46,9 @@ set west_ports {reply_* cfg_*}
 set north_ports {clk rst_n scan_*}
 set clock_port clk
 set word_port insn_word
+# The word outputs are driven by partition pins across the row, so each gets a buffer that repair
+# keeps (signoff's electrical check wants one at every port).
+set buffer_output_ports 1
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R

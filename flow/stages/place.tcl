@@ -27,6 +27,31 @@ buffer_ports -inputs
 insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports $scan_enable_port]] \
   -buffer_name ${scan_enable_port}_port -net_name ${scan_enable_port}_buffered
 
+# Buffer the output ports where the level asks for it
+# The top's word outputs come straight from partition pins. Setup repair takes out buffers that a
+# long wire got earlier, so each output keeps a buffer of its own that repair leaves in place.
+if {[info exists buffer_output_ports] && $buffer_output_ports} {
+  buffer_ports -outputs -buffer_cell $port_buffer_cell
+  set kept 0
+  foreach bterm [[design_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set drivers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {[llength $drivers] != 1 || ![[[lindex $drivers 0] getMaster] isCoreAutoPlaceable]} {
+      stage_fail "output port [$bterm getName] has no port buffer"
+    }
+    [lindex $drivers 0] setDoNotTouch 1
+    incr kept
+  }
+  puts "== output port buffers kept: $kept"
+}
+
 # Repair slew, load and fanout
 # The scan enable is held by case analysis in this mode, and its port net gets a buffer tree only
 # with -case_ports.
