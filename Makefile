@@ -98,7 +98,7 @@ early: $(EARLY_DESIGN) ## run sign-off's early checks on LEVEL (EARLY_DESIGN, de
 # Bench traces against the reference model, four-state
 # Each run's trace is replayed through the Python model, and its control outputs must be known from
 # six edges after reset.
-TRACE_RUNS := workload:1 lanes:5 reset:8 registers:9 templates:4 reads:3 tags:11
+TRACE_RUNS := workload:1 lanes:5 reset:8 registers:9 templates:4 reads:3 tags:11 fill_enable:12 sparse_tags:13 repeat_lanes:14
 trace-check: ## run bench runs four-state and check their traces against the model
 	@mkdir -p build/sim
 	@python3 scripts/bench_files.py designs/mrg_top.json > build/sim/files.f

@@ -55,7 +55,8 @@
       "+test=reset +seed=8",
       "+test=registers +seed=9",
       "+test=saturate +seed=10",
-      "+test=tags +seed=11"
+      "+test=tags +seed=11",
+      "+test=fill_enable,sparse_tags,repeat_lanes +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

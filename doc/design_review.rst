@@ -166,3 +166,55 @@ reviewer who had no part in it, and its findings follow the changes.
      - None needed now. The specification notes that such a stage needs a
        seventh top chain and one more traffic-enable register.
      - Placed timing of the top, aligned register to spine register
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements found four more cases.
+Each got a directed bench run or a sign-off check, run on the design as it
+stood; where that run failed, the design was changed at the cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - Traffic could be enabled while a delay line was still masked by its
+       refill. With D = 20 written just before the enable, one cluster's
+       lanes were invalid for about 17 lookups, and its hits were replaced by
+       lower-priority lanes or defaults in words that carried no error.
+     - high
+     - A data word that writes 1 to CONTROL is held, with ``cfg_in_ready``
+       low, until every line has refilled; the decoder counts the refill
+       itself.
+     - ``+test=fill_enable``
+   * - DR-17
+     - With lookups far apart, a misaligned cluster's late reply was alone in
+       its cycle, so its own tag was the majority. The slot sent a second
+       word for the lookup, with no error counted.
+     - high
+     - The reference cluster must reply to every lookup of its slot. Without
+       it, every valid lane counts an error and no word is sent; the tie no
+       longer falls to the lowest-numbered valid lane.
+     - ``+test=sparse_tags``
+   * - DR-18
+     - The top's drop analysis would load its grid with the delay-line SRAMs
+       and its own cells only, leaving out the four partitions, whose current
+       the top's M8 and M9 mesh carries to their M6 pins.
+     - high
+     - Each partition copy draws its own sign-off run's workload power, its
+       four SRAMs included, at its supply pins in the top's drop analysis.
+     - Sign-off's ir check of the top
+   * - DR-19
+     - Three lanes selecting one misaligned cluster outvoted the one lane on
+       the reference cluster, so the correct lane counted the error and the
+       slot dispatched the stale reply.
+     - high
+     - Each cluster has one vote: a lane that repeats a lower-numbered lane's
+       cluster does not vote, and the tie goes to the reference cluster.
+     - ``+test=repeat_lanes``

@@ -116,6 +116,12 @@ The aligned valid of cluster c is forced to 0 in these cases:
   the top's reset releases at edge w, the aligned valid of cluster c is 0 at
   every aligned edge up to and including w + D(c), with D(c) the new delay.
 
+Traffic is never enabled while a line refills. A data word that writes 1 to
+CONTROL is taken, then waits in the block with ``cfg_in_ready`` low until the
+refill of every line has ended: CONTROL takes the 1 at edge max(a + 1, w(c) + D(c)) over every cluster
+c, for the word taken at edge a and each line's last DELAY write at w(c), so
+the first aligned edge that traffic enables has every cluster unmasked.
+
 Lane selection and tag check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -125,17 +131,32 @@ local slot i / 4 and is lane i mod 4 of that slot. Lane i selects the cluster
 ``LANE_SPAN`` or more selects no cluster, and the lane is then never valid.
 ``LANE_SPAN`` is 12.
 
-A lane is valid when its selected cluster is valid on the aligned bus. Among
-the valid lanes of a slot, the slot's tag is the tag that more valid lanes
-carry than any other tag. When no tag has such a majority, the slot's tag is
-the tag of the slot's reference cluster (SLOT[s]) if that cluster is valid on
-the aligned bus, and otherwise the tag of the lowest-numbered valid lane. The
-reference cluster is read from the aligned bus directly, whether or not a
-lane selects it.
+A lane is valid when its selected cluster is valid on the aligned bus. The
+slot's reference cluster (SLOT[s]) is read from the aligned bus directly,
+whether or not a lane selects it, and it must reply to every lookup that the
+slot serves: the host chooses it so.
+
+The tag check counts each cluster once. A lane that selects the same cluster
+as a lower-numbered lane of its slot is a repeat lane: it is valid or not, and
+carries a tag, like that lane, but it has no vote. The voting lanes are the
+valid lanes that are not repeat lanes.
+
+* When the reference cluster is valid, the slot's tag is the tag that more
+  voting lanes carry than any other tag. When no tag has such a majority, the
+  slot's tag is the reference cluster's tag.
+* When the reference cluster is not valid, or SLOT[s] names no cluster, the
+  slot has no tag. Every valid lane of the slot then has a tag error, and the
+  slot sends no word for that lookup. A reply that arrives without the
+  reference cluster's reply to the same lookup is therefore always counted
+  and never dispatched, with lookups back to back or far apart.
 
 A valid lane whose tag differs from the slot's tag has a tag error. It
 increments the lane's ERRORS counter at the lookup's merge edge (t0 + 6 + D
-below) and is treated as a miss.
+below) and is treated as a miss. A repeat lane has a tag error exactly when
+the lane that it repeats has one.
+
+A slot that should send no words is left with no valid lane, by giving each
+of its lanes a select field of ``LANE_SPAN`` or more.
 
 Merge and instruction word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -151,9 +172,9 @@ A lane hits when it is valid, its reply hit bit is 1 and it has no tag error.
 * Each lane's 30-bit data field is its reply data when it hits and its
   default data (LANE) otherwise, also when it is not valid.
 
-A slot with at least one valid lane sends a word. A slot with no valid lane
-sends none: bit 184 of its word is 0, and every other bit keeps the value of
-the last word sent. The other bits are unknown until the first word after
+A slot sends a word for a lookup when its reference cluster is valid and at
+least one of its lanes is valid. Otherwise it sends none: bit 184 of its word
+is 0, and every other bit keeps the value of the last word sent. The other bits are unknown until the first word after
 power-up or after a reset.
 
 .. list-table::
@@ -338,7 +359,8 @@ Partition registers (targets 0 to 3)
      - SLOT[s], s = 0 to 3
      - 3:0
      - 0
-     - Reference cluster, 0 to 11; 12 to 15 name no cluster
+     - Reference cluster, 0 to 11; 12 to 15 name no cluster, and the slot
+       then sends no word
    * - 0x020 + i
      - ERRORS[i], i = 0 to 15
      - 15:0
@@ -361,7 +383,8 @@ A data word taken on ``cfg_in`` at edge a acts as follows.
      - Effect
    * - top
      - a + 1
-     - DELAY, CONTROL and REFUSED take the new value
+     - DELAY, CONTROL and REFUSED take the new value; a 1 written to CONTROL
+       waits for the refills, as given under Reply alignment
    * - partition
      - a + 5
      - LANE select, SLOT, ERRORS clear and template word take the new value
@@ -405,6 +428,17 @@ Where requests meet
      - The response waits in the block. No response is lost.
    * - Write followed by a read of the same register
      - The read returns the written value, default fields included.
+   * - CONTROL written with 1 while a delay line refills
+     - The data word is held, with ``cfg_in_ready`` low, until every line has
+       refilled. No lookup is enabled with a cluster still masked, so a host
+       may write the delays and enable traffic in back-to-back packets.
+   * - A lane's cluster replies to a lookup that its slot's reference cluster
+       does not reply to (a misaligned line, traffic sparse or not)
+     - Every valid lane of the slot counts a tag error and the slot sends no
+       word.
+   * - Several lanes of a slot select one misaligned cluster
+     - That cluster has one vote, so it cannot outvote the reference cluster.
+       The error is counted on the lanes that select the misaligned cluster.
    * - DELAY written during traffic
      - The cluster's aligned valid is 0 while its line refills, as above.
        Replies in flight in the line are lost. Write DELAY with traffic

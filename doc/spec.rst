@@ -112,12 +112,26 @@ is the same at every value. The value built is 12.
 Tag check
 ~~~~~~~~~
 
-The tag check compares the valid lanes of a slot with each other. The slot's
-tag is the tag carried by more of its valid lanes than any other tag. A tie is
-broken by the tag of the slot's reference cluster, which is read straight from
-the aligned bus, and if that cluster is not valid, by the tag of the
-lowest-numbered valid lane. A valid lane with another tag counts an error in
-its own counter and is treated as a miss.
+The tag check compares the valid lanes of a slot with each other. It also
+reads the slot's reference cluster straight from the aligned bus, and that
+cluster must reply to every lookup of the slot. Each cluster has one vote: a lane that
+selects the same cluster as a lower-numbered lane of the slot does not vote
+(DR-19). The slot's tag is the tag carried by more voting lanes than any
+other tag, and a tie is broken by the reference cluster's tag. When the
+reference cluster is not valid, the slot has no tag: every valid lane counts
+an error and the slot sends no word (DR-17). A valid lane with another tag
+than the slot's counts an error in its own counter and is treated as a miss.
+
+The reference cluster's own delay must therefore be right. If it is set one
+cycle off while lookups arrive far apart, its reply comes alone and is sent
+as a word, while the other lanes count errors for the lookup that it missed.
+The counters then show the fault, but on the lanes that were aligned.
+
+Which lanes repeat a cluster depends only on the lane select fields, so the
+repeat flags are formed from the select registers, beside the select itself,
+and do not lengthen the path from the bus input register. The reference
+cluster's valid bit gates the lanes' valid bits into the merge register, so a
+slot without its reference reads no template and sends no word.
 
 The majority rule is used because it puts the error on the lane whose cluster
 is misaligned (DR-5). With a rule that trusts the reference cluster alone, a
@@ -243,6 +257,13 @@ one cycle later through a delayed write strobe (DR-7). A lookup's merge
 follows its lane select by exactly one edge, so every lookup sees one setting
 of its lane. The DELAY registers must be written with traffic stopped, because
 a line that changes delay loses the replies in flight.
+
+Traffic is enabled only once every delay line has refilled (DR-16). The
+decoder keeps a refill count of its own, loaded with D - 1 at a DELAY write
+when that is more than the count left, and holds a data word that writes 1 to
+CONTROL, with ``cfg_in_ready`` low, until the count is 0. The count is local
+to the decoder, so the hold needs no wire from the twelve delay lines, and a
+host may write the delays and enable traffic in back-to-back packets.
 
 The tag-error counters are 16 bits wide and saturate. A write clears a
 counter, and the clear wins over an increment in the same cycle.

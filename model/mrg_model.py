@@ -123,8 +123,9 @@ NO_REPLY = Reply(0, None, None, None, (0, 0))
 UNKNOWN_REPLY = Reply(None, None, None, None, (0, 0))
 
 LaneResult = namedtuple("LaneResult", "valid hit error pointer data")
+SlotResult = namedtuple("SlotResult", "lanes sends")
 IDLE_LANE = LaneResult(0, 0, 0, None, None)
-IDLE_SLOT = (IDLE_LANE,) * LANES_PER_SLOT
+IDLE_SLOT = SlotResult((IDLE_LANE,) * LANES_PER_SLOT, False)
 
 UNKNOWN = "unknown"
 HOLD = "hold"
@@ -287,35 +288,41 @@ def lane_clusters(selects, slot, lane_span):
 
 
 def slot_tag(tags, reference_tag):
-    """Majority tag of the valid lanes; reference_tag is a callable for the tie case."""
-    if not tags:
-        return None
+    """Majority tag of the voting lanes, the reference cluster's tag on a tie."""
     if None in tags:
         raise UnknownTag
     ranked = Counter(tags).most_common(2)
     if len(ranked) == 1 or ranked[0][1] > ranked[1][1]:
         return ranked[0][0]
-    tag = reference_tag()
-    if tag is not None:
-        return tag
-    return tags[0]
+    return reference_tag
+
+
+def repeat_lanes(clusters):
+    """Lanes that select the cluster of a lower-numbered lane of their slot."""
+    repeats = []
+    for lane, cluster in enumerate(clusters):
+        repeats.append(cluster is not None and cluster in clusters[:lane])
+    return repeats
 
 
 def resolve_slot(bus, clusters, reference, valid, hit):
     lane_valid = [cluster is not None and valid[cluster] == 1 for cluster in clusters]
-    tags = [bus[cluster].tag for cluster, active in zip(clusters, lane_valid) if active]
+    if not any(lane_valid):
+        return IDLE_SLOT
 
-    # reference tag for a tie, or None to fall back to the lowest valid lane
-    def reference_tag():
-        if reference is UNKNOWN:
-            raise UnknownTag
-        if reference is None or valid[reference] != 1:
-            return None
-        if bus[reference].tag is None:
-            raise UnknownTag
-        return bus[reference].tag
+    # without the reference cluster the slot has no tag and sends no word
+    if reference is UNKNOWN:
+        raise UnknownTag
+    if reference is None or valid[reference] != 1:
+        lanes = tuple(LaneResult(1, 0, 1, None, None) if active else IDLE_LANE for active in lane_valid)
+        return SlotResult(lanes, False)
+    if bus[reference].tag is None:
+        raise UnknownTag
 
-    tag = slot_tag(tags, reference_tag)
+    # each cluster votes once
+    repeats = repeat_lanes(clusters)
+    tags = [bus[cluster].tag for cluster, active, repeat in zip(clusters, lane_valid, repeats) if active and not repeat]
+    tag = slot_tag(tags, bus[reference].tag)
     lanes = []
     for cluster, active in zip(clusters, lane_valid):
         if not active:
@@ -327,7 +334,7 @@ def resolve_slot(bus, clusters, reference, valid, hit):
             lanes.append(LaneResult(1, 1, error, bus[cluster].pointer, bus[cluster].data))
         else:
             lanes.append(LaneResult(1, 0, error, None, None))
-    return tuple(lanes)
+    return SlotResult(tuple(lanes), True)
 
 
 def tag_check_slot(bus, clusters, reference):
@@ -373,13 +380,13 @@ def tag_check_slot(bus, clusters, reference):
 
 def lane_errors(outcomes):
     if len(outcomes) == 1 and outcomes[0] is not UNKNOWN:
-        return [lane.error for lane in outcomes[0]]
+        return [lane.error for lane in outcomes[0].lanes]
     errors = []
     for lane in range(LANES_PER_SLOT):
         if UNKNOWN in outcomes:
             errors.append(None)
             continue
-        seen = {outcome[lane].error for outcome in outcomes}
+        seen = {outcome.lanes[lane].error for outcome in outcomes}
         errors.append(seen.pop() if len(seen) == 1 else None)
     return errors
 
@@ -443,17 +450,17 @@ def merge_stage(slots, registers, templates):
             if outcome is UNKNOWN:
                 words.append(UNKNOWN)
                 reads = True
-            elif not any(lane.valid for lane in outcome):
+            elif not outcome.sends:
                 words.append(HOLD)
             else:
-                words.append(build_word(outcome, default_pointer, default_data, templates, slot))
+                words.append(build_word(outcome.lanes, default_pointer, default_data, templates, slot))
                 reads = True
         merged.append(words)
     return merged, reads
 
 
 def word_stage(previous, words):
-    """Word register: a slot with no valid lane keeps every bit but bit 184."""
+    """Word register: a slot that sends no word keeps every bit but bit 184."""
     candidates = []
     for word in words:
         if word is HOLD:
@@ -499,6 +506,7 @@ class Block:
         self.clears = {}
         self.packet = None
         self.refill_until = [NEVER] * CLUSTERS
+        self.refill_end = [0] * CLUSTERS
         self.samples = {}
         self.aligned = [NO_REPLY] * CLUSTERS
         self.spine = [NO_REPLY] * CLUSTERS
@@ -803,11 +811,17 @@ class Block:
             if address < DELAY_ADDRESS + CLUSTERS:
                 value = known_field(data, 0, 5)
                 self.stream_top.delay[address] = value
+                delay = 32 if value is None else value + 1
+                self.refill_end[address] = edge + TOP_WRITE_EDGES + delay
                 self._later(edge + TOP_WRITE_EDGES, "delay", None, address, value)
             elif address == CONTROL_ADDRESS:
                 value = known_field(data, 0, 1)
                 self.stream_top.traffic_enable = value
-                self._later(edge + TOP_WRITE_EDGES, "control", None, None, value)
+                # a 1 waits for every line to refill
+                acts = edge + TOP_WRITE_EDGES
+                if value != 0:
+                    acts = max(acts, *self.refill_end)
+                self._later(acts, "control", None, None, value)
             elif address == REFUSED_ADDRESS:
                 self.refused = frozenset({0})
             return

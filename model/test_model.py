@@ -16,6 +16,7 @@ from mrg_model import (
     OP_TEMPLATE,
     OP_WRITE,
     TOP_TARGET,
+    TOP_WRITE_EDGES,
     PortInputs,
     encode_header,
     next_count,
@@ -161,15 +162,22 @@ class ModelTest(unittest.TestCase):
         word = self.majority_case(bench, {0: 7, 1: 7, 2: 9, 3: 9})
         self.assertEqual(word[0], pack_word(0xC0DE0042, [0, 0, 0x102, 0x103], 0b1100, 2, 1))
 
-        # one against one with the reference cluster not valid: lowest valid lane
-        bench.send(*write(0, 0x010, 0))
-        word = self.majority_case(bench, {1: 3, 2: 8}, valid=(1, 2))
-        self.assertEqual(word[0], pack_word(0xC0DE0041, [0, 0x101, 0, 0], 0b0010, 1, 1))
+        # one against one with the reference cluster not valid: both lanes count and no word is sent
+        bench.send(*write(0, 0x010, 0), *write(0, 0x020, 0, 0, 0, 0))
+        edge = lookup(bench, {1: (1, 3, 0x41, 0x101), 2: (1, 8, 0x42, 0x102)})
+        bench.idle(8)
+        self.assertEqual(bench.words_after[edge + 7][0][0] & VALID, 0)
+        self.assertEqual(read_back(bench, 0, 0x021), {1})
+        self.assertEqual(read_back(bench, 0, 0x022), {1})
 
-        # reference naming no cluster
+        # reference naming no cluster: every valid lane counts, no word
         bench.send(*write(0, 0x010, 12))
-        word = self.majority_case(bench, {0: 7, 1: 7, 2: 9, 3: 9})
-        self.assertEqual(word[0], pack_word(0xC0DE0040, [0x100, 0x101, 0, 0], 0b0011, 0, 1))
+        edge = lookup(bench, {cluster: (1, 7, 0x40 + cluster, 0x100 + cluster) for cluster in range(4)})
+        bench.idle(8)
+        self.assertEqual(bench.words_after[edge + 7][0][0] & VALID, 0)
+        self.assertEqual(read_back(bench, 0, 0x020), {1})
+        self.assertEqual(read_back(bench, 0, 0x021), {2})
+        self.assertEqual(read_back(bench, 0, 0x023), {1})
 
         # reference cluster outside the slot's lanes
         bench.send(*write(0, 0x010, 6))
@@ -180,6 +188,61 @@ class ModelTest(unittest.TestCase):
         word = self.majority_case(bench, {0: 7, 1: 7, 2: 9, 3: 9}, extra={6: (0, 11, 0, 0)})
         self.assertEqual(word[0], pack_word(0xDEF00050, [0, 0, 0, 0], 0, 0, 1))
         self.assertClean(bench)
+
+    def test_lookup_without_reference(self):
+        bench = started()
+        bench.send(*write(0, 0x000, *[lane_register(0, 0, 0) for lane in range(4)]), *write(0, 0x010, 1))
+        enable_traffic(bench)
+        bench.idle(3)
+
+        # cluster 2 one edge late, lookups far apart: the late reply is counted and never sent
+        first = lookup(bench, {0: (1, 9, 1, 0x100), 1: (1, 9, 2, 0x101), 3: (1, 9, 4, 0x103)})
+        lookup(bench, {2: (1, 9, 3, 0x102)})
+        bench.idle(10)
+        self.assertEqual(flags(bench.words_after[first + 7][0]), 0b00010111)
+        self.assertEqual(bench.words_after[first + 8][0][0] & VALID, 0)
+        self.assertEqual(read_back(bench, 0, 0x022), {1})
+        self.assertEqual(read_back(bench, 0, 0x020), {0})
+        self.assertClean(bench)
+
+    def test_repeat_lanes_vote_once(self):
+        bench = started()
+        lanes = [lane_register(5, 0x10, 0x10), lane_register(4, 0x11, 0x11), lane_register(3, 0x12, 0x12), lane_register(11, 0x13, 0x13)]
+        bench.send(*write(0, 0x000, *lanes), *write(0, 0x010, 2))
+        bench.send(*template_write(0, 0x060, 0x60, 0x61))
+        enable_traffic(bench)
+        bench.idle(3)
+
+        # cluster 5 stale on three lanes against cluster 2: the reference breaks the tie
+        edge = lookup(bench, {5: (1, 20, 0x60, 0x105), 2: (1, 21, 0x61, 0x102)})
+        bench.idle(8)
+        self.assertEqual(bench.words_after[edge + 7][0][0], pack_word(0x61, [0x10, 0x11, 0x12, 0x102], 0b1000, 3, 1))
+        self.assertEqual(read_back(bench, 0, 0x020), {1})
+        self.assertEqual(read_back(bench, 0, 0x022), {1})
+        self.assertEqual(read_back(bench, 0, 0x023), {0})
+
+        # aligned, the repeat lanes hit with their cluster
+        edge = lookup(bench, {5: (1, 22, 0x60, 0x105), 2: (1, 22, 0x61, 0x102)})
+        bench.idle(8)
+        self.assertEqual(bench.words_after[edge + 7][0][0], pack_word(0x60, [0x105, 0x105, 0x105, 0x102], 0b1111, 0, 0))
+        self.assertClean(bench)
+
+    def test_control_waits_for_refill(self):
+        bench = started()
+        bench.send(*write(0, 0x000, lane_register(5, 0, 0), lane_register(11, 0, 0)), *write(0, 0x010, 0))
+        bench.idle(8)
+
+        # D = 20 on cluster 5, then the enable in the next packet, with clusters 0 and 5 replying at every edge
+        replies = {0: (1, 0, 0, 0x30), 5: (1, 0, 0, 0x55)}
+        bench.send(*write(TOP_TARGET, 0x005, 19), replies=replies)
+        written = bench.block.now + TOP_WRITE_EDGES
+        enable_traffic(bench, replies=replies)
+
+        # cluster 0 alone would make words while cluster 5 refills
+        bench.idle(40, replies=replies)
+        self.assertClean(bench)
+        self.assertEqual(bench.words_after[written + 25][0][0] & VALID, 0)
+        self.assertEqual(lane_data(bench.words_after[written + 26][0], 0), 0x55)
 
     def clear_against_error(self, error_edge, offset):
         """Tag error whose sample edge is offset from the edge at which the clear is taken."""

@@ -38,6 +38,7 @@ package mrg_ref_pkg;
   } reply_t;
 
   typedef struct packed {
+    logic             send;
     logic [3:0]       valid;
     logic [3:0]       hit;
     logic [3:0]       error;
@@ -125,6 +126,7 @@ package mrg_ref_pkg;
     // Registers as they act, the value after the last modelled edge
     logic [4:0]   delay [CLUSTERS];
     longint       refill_until [CLUSTERS];
+    longint       refill_end [CLUSTERS];
     logic         control;
     logic [3:0]   select [PARTITIONS][LANES];
     logic [7:0]   default_ptr [PARTITIONS][LANES];
@@ -183,6 +185,14 @@ package mrg_ref_pkg;
     longint       responses_checked;
     longint       tag_errors;
     longint       ties;
+    longint       unreferenced;
+
+    // Last CONTROL data word, for the bench's own checks
+    longint       control_taken;
+    longint       control_next;
+    bit           control_value;
+    longint       control_due;
+    longint       control_refill_end;
 
     function new();
       failures = 0;
@@ -192,6 +202,12 @@ package mrg_ref_pkg;
       responses_checked = 0;
       tag_errors = 0;
       ties = 0;
+      unreferenced = 0;
+      control_taken = -1;
+      control_next = -1;
+      control_value = 0;
+      control_due = -1;
+      control_refill_end = -1;
       in_reset = 0;
       reset_low_edge = -1000;
       reset_high_edge = -1000;
@@ -214,12 +230,19 @@ package mrg_ref_pkg;
       printed++;
     endfunction
 
+    // Directed checks print every failure
+    function void flag(string text);
+      failures++;
+      $display("CHECK FAILED %s", text);
+    endfunction
+
     // Return every register to its reset value
     function void clear_state();
       foreach (delay[c]) begin
         delay[c] = '0;
         arch_delay[c] = '0;
         refill_until[c] = 0;
+        refill_end[c] = 0;
       end
       control = 0;
       arch_control = 0;
@@ -335,7 +358,7 @@ package mrg_ref_pkg;
         base = 4 * (s % 4);
         result = '0;
         merged_known[s] = 0;
-        if (lanes.valid != 0) begin
+        if (lanes.send) begin
           winner = 0;
           if (lanes.hit != 0) begin
             while (!lanes.hit[winner]) winner++;
@@ -366,14 +389,17 @@ package mrg_ref_pkg;
       foreach (selected[s]) begin
         lanes_t lanes;
         logic [5:0] tags [4];
+        int clusters [4];
+        bit voting [4];
         int part;
         int local_slot;
+        int ref_cluster;
+        bit ref_valid;
         int count [4];
         int best;
         int best_lane;
         bit unique_best;
         logic [5:0] slot_tag;
-        int cluster;
         part = s / 4;
         local_slot = s % 4;
         lanes = '0;
@@ -381,10 +407,11 @@ package mrg_ref_pkg;
           int lane;
           lane = 4 * local_slot + j;
           tags[j] = '0;
+          clusters[j] = -1;
           if (select[part][lane] < LANE_SPAN) begin
             reply_t reply;
-            cluster = (lane + int'(select[part][lane])) % CLUSTERS;
-            reply = aligned[row][cluster];
+            clusters[j] = (lane + int'(select[part][lane])) % CLUSTERS;
+            reply = aligned[row][clusters[j]];
             lanes.valid[j] = reply.valid;
             lanes.hit[j] = reply.valid & reply.hit;
             lanes.ptr[j] = reply.ptr;
@@ -393,49 +420,54 @@ package mrg_ref_pkg;
           end
         end
 
-        // Majority tag, then the reference cluster, then the lowest valid lane
+        // A lane on the cluster of a lower lane repeats it and has no vote
+        for (int j = 0; j < 4; j++) begin
+          voting[j] = lanes.valid[j];
+          for (int m = 0; m < j; m++)
+            if (clusters[m] >= 0 && clusters[m] == clusters[j]) voting[j] = 0;
+        end
+
+        ref_cluster = int'(reference[part][local_slot]);
+        ref_valid = ref_cluster < CLUSTERS && aligned[row][ref_cluster].valid;
+
+        // Majority of the voting lanes, a tie to the reference cluster
         best = 0;
         best_lane = -1;
         unique_best = 0;
         for (int j = 0; j < 4; j++) begin
           count[j] = 0;
-          if (lanes.valid[j])
+          if (voting[j])
             for (int m = 0; m < 4; m++)
-              if (lanes.valid[m] && tags[m] == tags[j]) count[j]++;
+              if (voting[m] && tags[m] == tags[j]) count[j]++;
         end
         for (int j = 0; j < 4; j++) begin
-          if (lanes.valid[j] && count[j] > best) begin
+          if (voting[j] && count[j] > best) begin
             best = count[j];
             best_lane = j;
             unique_best = 1;
           end
-          else if (lanes.valid[j] && best_lane >= 0 && count[j] == best && tags[j] != tags[best_lane]) begin
+          else if (voting[j] && best_lane >= 0 && count[j] == best && tags[j] != tags[best_lane]) begin
             unique_best = 0;
           end
         end
         slot_tag = '0;
-        if (lanes.valid != 0) begin
+        if (ref_valid && lanes.valid != 0) begin
           if (unique_best) begin
             slot_tag = tags[best_lane];
           end
           else begin
-            int ref_cluster;
             ties++;
-            ref_cluster = int'(reference[part][local_slot]);
-            if (ref_cluster < CLUSTERS && aligned[row][ref_cluster].valid) begin
-              slot_tag = aligned[row][ref_cluster].tag;
-            end
-            else begin
-              int lowest;
-              lowest = 0;
-              while (!lanes.valid[lowest]) lowest++;
-              slot_tag = tags[lowest];
-            end
+            slot_tag = aligned[row][ref_cluster].tag;
           end
         end
+        else if (lanes.valid != 0) begin
+          unreferenced++;
+        end
+        lanes.send = ref_valid && lanes.valid != 0;
 
+        // Without the reference cluster the slot has no tag, so every valid lane is in error
         for (int j = 0; j < 4; j++) begin
-          lanes.error[j] = lanes.valid[j] && tags[j] != slot_tag;
+          lanes.error[j] = lanes.valid[j] && (!ref_valid || tags[j] != slot_tag);
           if (lanes.error[j]) begin
             lanes.hit[j] = 1'b0;
             tag_errors++;
@@ -530,6 +562,7 @@ package mrg_ref_pkg;
 
     // Configuration word taken at edge a
     function void accept(longint a, logic [63:0] w);
+      if (control_taken >= 0 && control_next < 0 && a > control_taken) control_next = a;
       if (words_left == 0) begin
         op = int'(w[63:62]);
         target = int'(w[60:58]);
@@ -565,11 +598,24 @@ package mrg_ref_pkg;
       if (target == TARGET_TOP) begin
         if (address < CLUSTERS) begin
           arch_delay[address] = w[4:0];
+          refill_end[address] = a + 1 + longint'(w[4:0]) + 1;
           schedule(a + 1, SET_DELAY, 0, address, w);
         end
         else if (address == ADDR_CONTROL) begin
+          longint due;
           arch_control = w[0];
-          schedule(a + 1, SET_CONTROL, 0, 0, w);
+          due = a + 1;
+          control_refill_end = 0;
+          if (w[0]) begin
+            foreach (refill_end[c])
+              if (refill_end[c] > control_refill_end) control_refill_end = refill_end[c];
+            if (control_refill_end > due) due = control_refill_end;
+          end
+          control_taken = a;
+          control_next = -1;
+          control_value = w[0];
+          control_due = due;
+          schedule(due, SET_CONTROL, 0, 0, w);
         end
         else if (address == ADDR_REFUSED) begin
           arch_refused = '0;

@@ -86,13 +86,25 @@ module mrg_tb;
   int          ptr_low;
   int          ptr_high;
   bit          ptr_sweep;
+  int          sweep_entries;
   bit          distinct_tags;
   bit          lookup_valid [256];
+  longint      lookup_from;
+  longint      lookup_until;
+  int          lookup_gap;
 
   // Tag cases on clusters 0 to 4
   int          pattern_step;
   int          pattern_end;
   logic [5:0]  pattern_tag [4];
+
+  // Directed checks
+  int          words_sent [SLOTS];
+  logic [3:0]  must_hit [SLOTS];
+  bit          checking_hits;
+  logic [63:0] responses [$];
+  longint      offered_at;
+  longint      control_offered;
 
   // Figures
   bit          measuring;
@@ -145,7 +157,10 @@ module mrg_tb;
     end
     in_fire = cfg_in_valid && cfg_in_ready;
     out_fire = cfg_out_valid && cfg_out_ready;
-    if (out_fire) model.check_response(cycle, cfg_out_data);
+    if (out_fire) begin
+      model.check_response(cycle, cfg_out_data);
+      responses.push_back(cfg_out_data);
+    end
     if (trace)
       $display("T %0d %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle, rst_n, reply_valid, reply_hit, reply_tag,
                reply_ptr, reply_data, cfg_in_valid, cfg_in_ready, cfg_in_data, cfg_out_valid, cfg_out_ready,
@@ -167,6 +182,7 @@ module mrg_tb;
     if (in_fire) begin
       void'(host_queue.pop_front());
       host_taken = 1;
+      if (model.control_taken == cycle) control_offered = offered_at;
       if (first_word_deadline >= 0) begin
         if (cycle > first_word_deadline)
           model.fail($sformatf("cycle %0d: first word after reset taken later than cycle %0d", cycle,
@@ -196,6 +212,10 @@ module mrg_tb;
       logic [191:0] seen;
       seen = insn_word[192 * s +: 192];
       if (!seen[184]) continue;
+      words_sent[s]++;
+      if (checking_hits && (seen[188:185] & must_hit[s]) != must_hit[s])
+        model.flag($sformatf("cycle %0d slot %0d: hit flags %b, lanes %b must hit in every word", k, s, seen[188:185],
+                             must_hit[s]));
       if (measuring) measured_words++;
       if (!timing_latency) continue;
       for (int j = 0; j < 4; j++) begin
@@ -236,6 +256,7 @@ module mrg_tb;
       if (host_queue.size() != 0 && !host_hold && !rng.chance(host_gap_percent)) begin
         cfg_in_valid = 1'b1;
         cfg_in_data = host_queue[0];
+        offered_at = cycle;
       end
     end
 
@@ -254,6 +275,8 @@ module mrg_tb;
     int index;
     index = int'(cycle & 255);
     lookup_valid[index] = rng.chance(lookup_percent);
+    if (lookup_gap > 0)
+      lookup_valid[index] = cycle >= lookup_from && cycle < lookup_until && (cycle - lookup_from) % lookup_gap == 0;
     for (int c = 0; c < CLUSTERS; c++) begin
       longint lookup;
       logic [5:0] tag;
@@ -262,7 +285,7 @@ module mrg_tb;
       tag = 6'(lookup);
       if (distinct_tags) tag = 6'(lookup + c);
       if (rng.chance(corrupt_percent)) tag = tag ^ 6'(1 + rng.below(63));
-      pointer = ptr_sweep ? 8'(lookup) : 8'(ptr_low + rng.below(ptr_high - ptr_low + 1));
+      pointer = ptr_sweep ? 8'(lookup % sweep_entries) : 8'(ptr_low + rng.below(ptr_high - ptr_low + 1));
       reply_valid[c] = traffic && lookup >= 0 && lookup_valid[int'(lookup & 255)] && rng.chance(valid_percent);
       reply_hit[c] = rng.chance(hit_percent);
       reply_tag[6 * c +: 6] = tag;
@@ -377,7 +400,8 @@ module mrg_tb;
     logic [63:0] slots [$];
     for (int i = 0; i < LANES; i++)
       lanes.push_back(lane_word(rng.below(select_limit), rng.below(pointer_limit), 30'(rng.next())));
-    for (int s = 0; s < 4; s++) slots.push_back(64'(rng.below(16)));
+    // Every slot names a cluster, since a slot without a reference sends no word
+    for (int s = 0; s < 4; s++) slots.push_back(64'(rng.below(CLUSTERS)));
     write_registers(part, ADDR_LANE, lanes);
     write_registers(part, ADDR_SLOT, slots);
   endtask
@@ -964,7 +988,7 @@ module mrg_tb;
       // Select k = -4s mod 12 puts lane j of local slot s on cluster j
       for (int i = 0; i < LANES; i++)
         lanes.push_back(lane_word((CLUSTERS - 4 * (i / 4)) % CLUSTERS, rng.below(16), 30'(rng.next())));
-      // Leave the last slot without a reference, so that its ties go to the lowest valid lane
+      // Leave the last slot without a reference, so that it only counts errors
       for (int s = 0; s < 4; s++) slots.push_back(p == 3 && s == 3 ? 64'd15 : 64'd4);
       write_registers(p, ADDR_LANE, lanes);
       write_registers(p, ADDR_SLOT, slots);
@@ -1005,6 +1029,318 @@ module mrg_tb;
              model.counter(0, 2), model.counter(0, 3));
   endtask
 
+  // Select for lane i that puts it on cluster c
+  function automatic int select_for(int lane, int cluster);
+    return ((cluster - lane) % CLUSTERS + CLUSTERS) % CLUSTERS;
+  endfunction
+
+  // Read registers and return the values in the order read
+  task automatic read_values(int target, int address, int words, output logic [63:0] values [$]);
+    collect();
+    responses.delete();
+    read_registers(target, address, words);
+    collect();
+    values = responses;
+  endtask
+
+  // Check the hold of the last CONTROL data word and of the word after it
+  task automatic check_enable(string text);
+    longint acts;
+    longint ends;
+    acts = model.control_taken + 1;
+    ends = model.control_refill_end;
+    $display("cycle %0d: %s: CONTROL = %0d taken at cycle %0d, acts at %0d, refill ends at %0d, next word taken at %0d",
+             cycle, text, model.control_value, model.control_taken, model.control_due, ends, model.control_next);
+    if (model.control_next < 0) model.flag($sformatf("%s: no word followed the CONTROL word", text));
+    if (model.control_value && ends > acts && model.control_next < ends - 1)
+      model.flag($sformatf("%s: word after CONTROL = 1 taken at cycle %0d, during the refill ending at edge %0d", text,
+                           model.control_next, ends));
+    // Stall no longer than four edges past the refill; the text gives no bound of its own
+    if (ends < acts || !model.control_value) ends = acts;
+    if (model.control_next > ends + 4)
+      model.flag($sformatf("%s: word after the CONTROL word held until cycle %0d", text, model.control_next));
+  endtask
+
+  task automatic run_fill_enable();
+    int delays [CLUSTERS];
+    int references [10] = '{0, 1, 2, 3, 4, 6, 7, 8, 10, 11};
+    phase("fill_enable: lanes 0 and 2 of every slot on clusters 5 and 9, traffic stopped");
+    foreach (delays[c]) delays[c] = 22;
+    delays[5] = 20;
+    set_delays(delays);
+    write_one(TARGET_TOP, ADDR_DELAY + 5, 64'd6);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [63:0] lanes [$];
+      logic [63:0] slots [$];
+      for (int i = 0; i < LANES; i++) begin
+        int cluster;
+        case (i % 4)
+          0: cluster = 5;
+          1: cluster = references[(4 * p + i / 4) % 10];
+          2: cluster = 9;
+          default: cluster = rng.below(CLUSTERS);
+        endcase
+        lanes.push_back(lane_word(select_for(i, cluster), rng.below(16), 30'(rng.next())));
+      end
+      for (int s = 0; s < 4; s++) slots.push_back(64'(references[(4 * p + s) % 10]));
+      write_registers(p, ADDR_LANE, lanes);
+      write_registers(p, ADDR_SLOT, slots);
+    end
+    load_templates(16);
+    traffic_mix(100, 100, 100, 0);
+    ptr_low = 0;
+    ptr_high = 15;
+    traffic = 1;
+    flush();
+    cycles(40);
+    foreach (must_hit[s]) must_hit[s] = 4'b0101;
+
+    phase("fill_enable: DELAY[5] for D = 20, then CONTROL = 1 in the next packet");
+    delay_now[5] = 19;
+    write_one(TARGET_TOP, ADDR_DELAY + 5, 64'd19);
+    set_traffic(1);
+    read_registers(TARGET_TOP, ADDR_CONTROL, 1);
+    checking_hits = 1;
+    flush();
+    check_enable("D = 20");
+    cycles(60);
+
+    phase("fill_enable: DELAY[5] for D = 1, then CONTROL = 1, no hold needed");
+    checking_hits = 0;
+    set_traffic(0);
+    drain();
+    latency[5] = 21;
+    delay_now[5] = 0;
+    write_one(TARGET_TOP, ADDR_DELAY + 5, 64'd0);
+    set_traffic(1);
+    read_registers(TARGET_TOP, ADDR_CONTROL, 1);
+    checking_hits = 1;
+    flush();
+    check_enable("D = 1");
+    if (model.control_due != model.control_taken + 1) model.flag("D = 1: CONTROL waited for a refill");
+    cycles(60);
+
+    phase("fill_enable: DELAY[5] for D = 20 and DELAY[9] for D = 4, then CONTROL = 1");
+    checking_hits = 0;
+    set_traffic(0);
+    drain();
+    latency[5] = 2;
+    delay_now[5] = 19;
+    latency[9] = 18;
+    delay_now[9] = 3;
+    write_one(TARGET_TOP, ADDR_DELAY + 5, 64'd19);
+    write_one(TARGET_TOP, ADDR_DELAY + 9, 64'd3);
+    set_traffic(1);
+    read_registers(TARGET_TOP, ADDR_CONTROL, 1);
+    checking_hits = 1;
+    flush();
+    check_enable("two delays");
+    if (model.control_refill_end != model.refill_end[5])
+      model.flag($sformatf("two delays: hold should end with the line of cluster 5 at edge %0d", model.refill_end[5]));
+    cycles(60);
+
+    phase("fill_enable: no tag error in any lane after the enables");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [63:0] counts [$];
+      read_values(p, ADDR_ERRORS, LANES, counts);
+      foreach (counts[i])
+        if (counts[i] != 0) model.flag($sformatf("partition %0d lane %0d counted %0d tag errors", p, i, counts[i]));
+    end
+
+    phase("fill_enable: DELAY[11] rewritten during traffic, then CONTROL = 0, never held");
+    checking_hits = 0;
+    write_one(TARGET_TOP, ADDR_DELAY + 11, 64'(delay_now[11]));
+    set_traffic(0);
+    read_registers(TARGET_TOP, ADDR_CONTROL, 1);
+    flush();
+    check_enable("stop");
+    if (model.control_next + 1 >= model.refill_end[11])
+      model.flag($sformatf("stop: word after CONTROL = 0 taken at cycle %0d, held to the refill ending at edge %0d",
+                           model.control_next, model.refill_end[11]));
+    drain();
+    traffic = 0;
+  endtask
+
+  task automatic run_sparse_tags();
+    int delays [CLUSTERS];
+    int lookups;
+    int slot_clusters [4][4] = '{'{0, 1, 2, 3}, '{0, 1, 3, 5}, '{0, 1, 2, 3}, '{0, 1, 3, 5}};
+    phase("sparse_tags: clusters 2 and 4 one edge late, slot references 1, 4, 2 and none");
+    foreach (delays[c]) delays[c] = 2 + rng.below(20);
+    set_delays(delays);
+    write_one(TARGET_TOP, ADDR_DELAY + 2, 64'(delay_now[2] + 1));
+    write_one(TARGET_TOP, ADDR_DELAY + 4, 64'(delay_now[4] + 1));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [63:0] lanes [$];
+      for (int i = 0; i < LANES; i++)
+        lanes.push_back(lane_word(select_for(i, slot_clusters[i / 4][i % 4]), rng.below(16), 30'(rng.next())));
+      write_registers(p, ADDR_LANE, lanes);
+      write_registers(p, ADDR_SLOT, {64'd1, 64'd4, 64'd2, 64'(12 + p)});
+    end
+    load_templates(16);
+    traffic_mix(100, 0, 100, 0);
+    ptr_low = 0;
+    ptr_high = 15;
+    traffic = 1;
+    flush();
+    cycles(40);
+    set_traffic(1);
+    flush();
+
+    // First lookup on tag 9, then one every sixth cycle
+    lookups = 12;
+    lookup_gap = 6;
+    lookup_from = cycle + 20 + ((9 - (cycle + 20)) % 64 + 64) % 64;
+    lookup_until = lookup_from + lookup_gap * lookups;
+    foreach (words_sent[s]) words_sent[s] = 0;
+    phase($sformatf("sparse_tags: %0d single lookups from cycle %0d, tag %0d first", lookups, lookup_from,
+                    lookup_from % 64));
+    while (cycle < lookup_until + 80) tick();
+
+    phase("sparse_tags: one word per lookup in slot 0, none in slots 1 and 3");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [63:0] counts [$];
+      int expected [LANES];
+      if (words_sent[4 * p] != lookups)
+        model.flag($sformatf("partition %0d slot 0 sent %0d words for %0d lookups", p, words_sent[4 * p], lookups));
+      if (words_sent[4 * p + 1] != 0)
+        model.flag($sformatf("partition %0d slot 1 sent %0d words without its reference", p, words_sent[4 * p + 1]));
+      // The late reference replies alone in its own cycle and is dispatched with its own tag
+      if (words_sent[4 * p + 2] != lookups)
+        model.flag($sformatf("partition %0d slot 2 sent %0d words for %0d lookups", p, words_sent[4 * p + 2],
+                             lookups));
+      if (words_sent[4 * p + 3] != 0)
+        model.flag($sformatf("partition %0d slot 3 sent %0d words with SLOT = %0d", p, words_sent[4 * p + 3],
+                             12 + p));
+      foreach (expected[i]) expected[i] = lookups;
+      expected[0] = 0;
+      expected[1] = 0;
+      expected[3] = 0;
+      expected[10] = 0;
+      read_values(p, ADDR_ERRORS, LANES, counts);
+      $display("partition %0d errors: %p", p, counts);
+      foreach (counts[i])
+        if (counts[i] != 64'(expected[i]))
+          model.flag($sformatf("partition %0d lane %0d counted %0d tag errors, expected %0d", p, i, counts[i],
+                               expected[i]));
+    end
+
+    phase("sparse_tags: lookups in pairs, back to back");
+    lookup_gap = 1;
+    for (int n = 0; n < 6; n++) begin
+      lookup_from = cycle + 4;
+      lookup_until = lookup_from + 2;
+      cycles(10);
+    end
+    lookup_gap = 0;
+    traffic = 0;
+    cycles(40);
+    set_traffic(0);
+    drain();
+    for (int p = 0; p < PARTITIONS; p++) read_registers(p, ADDR_ERRORS, LANES);
+    collect();
+  endtask
+
+  // Words of slots 0 and 1 in every partition under continuous traffic
+  task automatic check_repeat_words();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [191:0] seen;
+      seen = insn_word[192 * (4 * p) +: 192];
+      if (seen[184]) begin
+        logic [29:0] data;
+        int lookup;
+        data = seen[64 + 90 +: 30];
+        lookup = int'((data[25:12] - 14'(latency[2])) & 14'd15);
+        if (seen[188:185] != 4'b1000 || seen[190:189] != 2'd3 || !seen[191] || data[29:26] != 4'd2)
+          model.flag($sformatf("cycle %0d partition %0d slot 0: hits %b winner %0d error %b lane 3 cluster %0d", cycle,
+                               p, seen[188:185], seen[190:189], seen[191], data[29:26]));
+        else if (seen[63:56] != 8'(lookup))
+          model.flag($sformatf("cycle %0d partition %0d slot 0: template entry %0d, lane 3 points at %0d", cycle, p,
+                               seen[63:56], lookup));
+        for (int j = 0; j < 3; j++)
+          if (seen[64 + 30 * j +: 30] != model.default_data[p][j])
+            model.flag($sformatf("cycle %0d partition %0d slot 0 lane %0d: data %h, not its default", cycle, p, j,
+                                 seen[64 + 30 * j +: 30]));
+      end
+      seen = insn_word[192 * (4 * p + 1) +: 192];
+      if (seen[184]) begin
+        if (seen[191] || seen[185] != seen[186] || seen[185] != seen[187])
+          model.flag($sformatf("cycle %0d partition %0d slot 1: hits %b error %b on aligned repeat lanes", cycle, p,
+                               seen[188:185], seen[191]));
+        if (seen[185] && (seen[64 +: 30] != seen[94 +: 30] || seen[64 +: 30] != seen[124 +: 30]))
+          model.flag($sformatf("cycle %0d partition %0d slot 1: repeat lanes carry different data", cycle, p));
+      end
+    end
+  endtask
+
+  task automatic run_repeat_lanes();
+    int delays [CLUSTERS];
+    int slot_clusters [4][4] = '{'{5, 5, 5, 2}, '{7, 7, 7, 8}, '{5, 2, 5, 6}, '{5, 5, 5, 2}};
+    int active;
+    phase("repeat_lanes: lanes 0 to 2 on cluster 5, lane 3 and the reference on cluster 2, cluster 5 one edge late");
+    foreach (delays[c]) delays[c] = 2 + rng.below(16);
+    set_delays(delays);
+    write_one(TARGET_TOP, ADDR_DELAY + 5, 64'(delay_now[5] + 1));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [63:0] lanes [$];
+      for (int i = 0; i < LANES; i++)
+        lanes.push_back(lane_word(select_for(i, slot_clusters[i / 4][i % 4]), rng.below(16), 30'(rng.next())));
+      write_registers(p, ADDR_LANE, lanes);
+      write_registers(p, ADDR_SLOT, {64'd2, 64'd8, 64'd6, 64'd5});
+    end
+
+    // Template words carry their entry in bits 63:56
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int s = 0; s < 4; s++) begin
+        logic [63:0] values [$];
+        for (int e = 0; e < 16; e++) values.push_back({8'(e), 8'(4 * p + s), 48'(rng.next())});
+        write_templates(p, s * ENTRIES, values);
+      end
+    traffic_mix(100, 100, 100, 0);
+    ptr_sweep = 1;
+    sweep_entries = 16;
+    traffic = 1;
+    flush();
+    cycles(40);
+    set_traffic(1);
+    flush();
+
+    phase("repeat_lanes: continuous traffic, every lookup hits");
+    active = 0;
+    repeat (300) begin
+      tick();
+      check_repeat_words();
+      if (insn_word[184]) active++;
+    end
+
+    phase("repeat_lanes: hits at random, repeat lanes hit with their cluster");
+    hit_percent = 60;
+    repeat (200) tick();
+    hit_percent = 100;
+    cycles(48);
+    repeat (40) begin
+      tick();
+      check_repeat_words();
+      if (insn_word[184]) active++;
+    end
+    set_traffic(0);
+    drain();
+    traffic = 0;
+
+    phase("repeat_lanes: errors on lanes 0 to 2, none on lane 3 or the aligned repeats");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [63:0] counts [$];
+      read_values(p, ADDR_ERRORS, LANES, counts);
+      $display("partition %0d errors: %p", p, counts);
+      for (int j = 0; j < 3; j++)
+        if (counts[j] < 64'(active) || counts[j] != counts[0])
+          model.flag($sformatf("partition %0d lane %0d counted %0d tag errors in %0d words", p, j, counts[j], active));
+      if (counts[3] != 0) model.flag($sformatf("partition %0d lane 3 counted %0d tag errors", p, counts[3]));
+      for (int i = 4; i < 8; i++)
+        if (counts[i] != 0) model.flag($sformatf("partition %0d lane %0d counted %0d tag errors", p, i, counts[i]));
+    end
+  endtask
+
   task automatic finish_run();
     $display("checked %0d words, %0d template fields, %0d read responses; %0d tag errors, %0d ties in the model",
              model.words_checked, model.templates_checked, model.responses_checked, model.tag_errors, model.ties);
@@ -1013,13 +1349,74 @@ module mrg_tb;
     $finish;
   endtask
 
+  // Generator and host settings that each test starts from
+  task automatic restore_defaults();
+    host_gap_percent = 0;
+    ready_percent = 100;
+    ready_burst = 1;
+    ready_left = 0;
+    traffic = 0;
+    traffic_mix(100, 100, 50, 0);
+    ptr_low = 0;
+    ptr_high = 255;
+    ptr_sweep = 0;
+    sweep_entries = 256;
+    distinct_tags = 0;
+    pattern_step = 0;
+    pattern_end = 0;
+    lookup_gap = 0;
+    lookup_from = 0;
+    lookup_until = 0;
+    checking_hits = 0;
+    foreach (must_hit[s]) must_hit[s] = '0;
+    foreach (words_sent[s]) words_sent[s] = 0;
+    foreach (latency[c]) begin
+      latency[c] = 0;
+      delay_now[c] = 0;
+    end
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "delays": run_delays();
+      "reads": run_reads();
+      "templates": run_templates();
+      "lanes": run_lanes();
+      "misalign": run_misalign();
+      "spaces": run_spaces();
+      "reset": run_reset();
+      "registers": run_registers();
+      "saturate": run_saturate();
+      "tags": run_tags();
+      "fill_enable": run_fill_enable();
+      "sparse_tags": run_sparse_tags();
+      "repeat_lanes": run_repeat_lanes();
+      default: model.fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Split a comma-separated list of test names
+  function automatic void split_names(string text, ref string names [$]);
+    int first;
+    first = 0;
+    for (int n = 0; n <= text.len(); n++) begin
+      if (n == text.len() || text[n] == ",") begin
+        names.push_back(text.substr(first, n - 1));
+        first = n + 1;
+      end
+    end
+  endfunction
+
   initial begin
+    string names [$];
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("cycles=%d", cycle_limit)) cycle_limit = 30000;
     if (test_name == "saturate") cycle_limit = 80000;
+    split_names(test_name, names);
 
     period_ps = int'(period_ns * 1000.0);
     high_ps = period_ps / 2;
@@ -1043,22 +1440,9 @@ module mrg_tb;
     cfg_out_ready = 1'b1;
     host_hold = 0;
     host_taken = 0;
-    host_gap_percent = 0;
-    ready_percent = 100;
-    ready_burst = 1;
-    ready_left = 0;
-    traffic = 0;
-    traffic_mix(100, 100, 50, 0);
-    ptr_low = 0;
-    ptr_high = 255;
-    ptr_sweep = 0;
-    distinct_tags = 0;
-    pattern_step = 0;
-    pattern_end = 0;
-    foreach (latency[c]) begin
-      latency[c] = 0;
-      delay_now[c] = 0;
-    end
+    offered_at = 0;
+    control_offered = -1;
+    restore_defaults();
     foreach (lookup_valid[n]) lookup_valid[n] = 0;
     measuring = 0;
     measured_cycles = 0;
@@ -1067,7 +1451,7 @@ module mrg_tb;
     worst_latency = 0;
 
     // Reset at power-up
-    if (test_name != "registers") begin
+    if (names[0] != "registers") begin
       phase("reset");
       reset_level = 1'b0;
       cycles(10);
@@ -1075,20 +1459,19 @@ module mrg_tb;
       cycles(2);
     end
 
-    case (test_name)
-      "workload": run_workload();
-      "delays": run_delays();
-      "reads": run_reads();
-      "templates": run_templates();
-      "lanes": run_lanes();
-      "misalign": run_misalign();
-      "spaces": run_spaces();
-      "reset": run_reset();
-      "registers": run_registers();
-      "saturate": run_saturate();
-      "tags": run_tags();
-      default: model.fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Each later test of a list starts from a reset, with the next seed
+    foreach (names[n]) begin
+      if (n > 0) begin
+        collect();
+        cycles(10);
+        phase($sformatf("reset before %s, seed %0d", names[n], seed + n));
+        restore_defaults();
+        rng = new(seed + n);
+        apply_reset(10);
+        cycles(2);
+      end
+      run_test(names[n]);
+    end
     collect();
     cycles(10);
     finish_run();
