@@ -48,12 +48,15 @@ module mrg_top_config_decoder (
   logic        input_valid_next;
   logic [1:0]  next_op;
   logic        next_local;
+  logic        next_enable;
 
   logic [2:0]  mode;
   logic [2:0]  mode_next;
   logic [2:0]  header_mode;
   logic [2:0]  target;
+  logic [2:0]  target_next;
   logic [10:0] address;
+  logic [10:0] address_next;
   logic [7:0]  remaining;
 
   logic        consume;
@@ -72,6 +75,11 @@ module mrg_top_config_decoder (
   logic        refused_count;
   logic        refused_clear;
   logic [15:0] refused;
+  logic        fill_clock;
+  logic        fill_write;
+  logic [4:0]  fill_left;
+  logic [4:0]  fill_count;
+  logic [4:0]  fill_next;
 
   logic        partition_write;
   logic        template_write;
@@ -80,16 +88,23 @@ module mrg_top_config_decoder (
   logic        request_clock;
 
   // Tell whether a waiting word must stay in the input register
+  // A write of 1 to CONTROL waits until every delay line has refilled.
   function automatic logic held(
-    input logic [2:0] word_mode,
-    input logic [1:0] word_op,
-    input logic       word_local,
-    input logic       traffic,
-    input logic [2:0] drain
+    input logic [2:0]  word_mode,
+    input logic [1:0]  word_op,
+    input logic        word_local,
+    input logic        word_enable,
+    input logic [2:0]  word_target,
+    input logic [10:0] word_address,
+    input logic        traffic,
+    input logic [2:0]  drain,
+    input logic [4:0]  fill
   );
     logic template_header;
+    logic enable_write;
     template_header = word_mode == MODE_HEADER && word_op == OP_TEMPLATE && !word_local;
-    held = word_mode == MODE_READ || (template_header && !traffic && drain != 3'd0);
+    enable_write    = word_mode == MODE_WRITE && word_target == TARGET_TOP && word_address == ADDRESS_CONTROL && word_enable;
+    held = word_mode == MODE_READ || (template_header && !traffic && drain != 3'd0) || (enable_write && fill != 5'd0);
   endfunction
 
   // Wait one edge for the partitions to leave reset
@@ -126,7 +141,8 @@ module mrg_top_config_decoder (
   end
 
   // Decide what the waiting word does
-  assign consume    = input_valid && !held(mode, input_word[63:62], input_word[60], traffic_enable, drain_count);
+  assign consume    = input_valid && !held(mode, input_word[63:62], input_word[60], input_word[0], target, address,
+                                            traffic_enable, drain_count, fill_count);
   assign header     = consume && mode == MODE_HEADER;
   assign data_word  = consume && mode != MODE_HEADER;
   assign read_issue = mode == MODE_READ && !response_reserved;
@@ -171,13 +187,23 @@ module mrg_top_config_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    target_next  = target;
+    address_next = address;
     if (header) begin
-      target    <= input_word[60:58];
-      address   <= input_word[42:32];
+      target_next  = input_word[60:58];
+      address_next = input_word[42:32];
+    end else if (step) begin
+      address_next = address + 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    target  <= target_next;
+    address <= address_next;
+    if (header) begin
       remaining <= input_word[7:0];
     end else if (step) begin
-      address   <= address + 11'd1;
       remaining <= remaining - 8'd1;
     end
   end
@@ -225,6 +251,35 @@ module mrg_top_config_decoder (
       drain_count <= '0;
     end else begin
       drain_count <= drain_next;
+    end
+  end
+
+  // Count down the longest delay-line refill
+  // The count is loaded with D - 1 at a DELAY write, so that CONTROL takes a 1 no earlier than the
+  // edge w + D at which that line's fill mask ends.
+  assign fill_write = |delay_write;
+  assign fill_left  = fill_count - 5'(fill_count != 5'd0);
+
+  always_comb begin
+    if (fill_write && delay_data > fill_left) begin
+      fill_next = delay_data;
+    end else begin
+      fill_next = fill_left;
+    end
+  end
+
+  clock_gate u_fill_gate (
+    .clock       (clk),
+    .enable      (fill_write | (fill_count != 5'd0) | reset),
+    .test_enable (scan_en),
+    .gated_clock (fill_clock)
+  );
+
+  always_ff @(posedge fill_clock) begin
+    if (reset) begin
+      fill_count <= '0;
+    end else begin
+      fill_count <= fill_next;
     end
   end
 
@@ -296,7 +351,9 @@ module mrg_top_config_decoder (
   assign input_valid_next = take || (input_valid && !consume);
   assign next_op          = take ? cfg_in_data[63:62] : input_word[63:62];
   assign next_local       = take ? cfg_in_data[60] : input_word[60];
-  assign hold_next        = input_valid_next && held(mode_next, next_op, next_local, traffic_next, drain_next);
+  assign next_enable      = take ? cfg_in_data[0] : input_word[0];
+  assign hold_next        = input_valid_next && held(mode_next, next_op, next_local, next_enable, target_next, address_next,
+                                                     traffic_next, drain_next, fill_next);
 
   always_ff @(posedge clk) begin
     if (reset) begin
