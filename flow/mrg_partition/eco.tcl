@@ -38,7 +38,8 @@ read_sdc [file join $flow_root constraints $level.$main_mode.sdc]
 set_propagated_clock [all_clocks]
 
 # Legalize and route the touched nets
+# The guides go to a file of their own, so that the global-route stage's guides stay as it wrote them.
 detailed_placement
-global_route -end_incremental -guide_file [file join $build_dir grt.guide]
+global_route -end_incremental -guide_file [file join $build_dir eco.guide]
 detailed_route -output_drc [file join $report_dir eco.drc.rpt] -verbose 1
 stage_note "wiring faults after the ECO: [check_wiring]"

@@ -59,6 +59,9 @@ set tap_distance 25
 set bump_pitch 50.0
 set bump_size 1.6
 set supply_voltage 0.63
+# Workload power of one partition copy, its four SRAMs included, from the partition's sign-off run
+# p09. The drop estimate draws it at each copy's supply pins.
+set block_power(mrg_partition) 0.0252
 
 # Scan
 set scan_flop_pattern {^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$}
@@ -103,4 +106,8 @@ set grt_setup_margin 25
 # at FF. That second repair takes only the ends under its margin, about a dozen.
 set grt_repair_hold 0
 set route_repair_hold 1
+# Setup is repaired once more on the extracted routes, because the spine and hop wires of up to 480
+# um came out up to 90 ps slower than their global-route estimate after a partition change.
+set route_repair_setup 1
+set route_setup_margin 10
 set route_hold_margin 6

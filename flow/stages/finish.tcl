@@ -90,6 +90,16 @@ if {[file exists $bump_file]} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set bump_text [file_text $bump_file]
+
+  # Load each partition copy with its own power
+  # A partition's timing view carries no power, so its copies would otherwise draw nothing here.
+  foreach inst [[design_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[info exists block_power($master)]} {
+      set_pdnsim_inst_power -inst [$inst getName] -power $block_power($master) -corner $slow_corner
+    }
+  }
+
   foreach net_name {VDD VSS} volts [list $supply_voltage 0.0] {
     regexp -line "^sources\\.$net_name = (.*)\$" $bump_text -> points
     set vsrc [file join $report_dir $net_name.vsrc]

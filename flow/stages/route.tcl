@@ -16,11 +16,17 @@ detailed_route -output_drc $drc_report -verbose 1
 set antennas [check_antennas -report_file [file join $report_dir route.antenna.rpt]]
 stage_note "antenna violations after detailed routing: $antennas"
 
-# Repair hold on the extracted routes where the level asks for it
+# Repair on the extracted routes where the level asks for it
 # Routing moves the skew between gated branches of a large tree by tens of picoseconds, which no
-# margin before it covers. The other cells are locked, so that only the new buffers and the cells
-# that repair resized are placed, and only their nets are routed again.
-if {[info exists route_repair_hold] && $route_repair_hold} {
+# margin before it covers, and the top's long bus wires come out slower than their estimate. The
+# other cells are locked, so that only the new buffers and the cells that repair resized are
+# placed, and only their nets are routed again.
+foreach kind {setup hold} {
+  if {![info exists route_repair_$kind]} {
+    set route_repair_$kind 0
+  }
+}
+if {$route_repair_setup || $route_repair_hold} {
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
   extract_parasitics -for_timing
   set masters [dict create]
@@ -28,7 +34,12 @@ if {[info exists route_repair_hold] && $route_repair_hold} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+  if {$route_repair_setup} {
+    repair_timing -setup -setup_margin $route_setup_margin
+  }
+  if {$route_repair_hold} {
+    repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+  }
 
   set touched [dict create]
   set locked {}
@@ -58,7 +69,7 @@ if {[info exists route_repair_hold] && $route_repair_hold} {
     }
   }
   global_route -end_incremental
-  stage_note "hold repair after routing touched [dict size $touched] nets"
+  stage_note "repair after routing touched [dict size $touched] nets"
   detailed_route -output_drc $drc_report -verbose 1
 }
 
