@@ -81,8 +81,61 @@ if {$partition_spef ne ""} {
 # The top's SDC derates only its own SRAM. Give the template SRAMs the 10% derate of the partition's SDC,
 # because their Liberty is typical only.
 set ::clock_tree_built 1
-read_sdc constraints/mrg_top.$mode.sdc
-set_propagated_clock [all_clocks]
+set sdc constraints/mrg_top.$mode.sdc
+set handle [open $sdc]
+set sdc_text [read $handle]
+close $handle
+
+# Write a copy of the constraints with the port budgets counted from a given reference
+set measured_line {set outside [at_mean_arrival clk]}
+if {[string first $measured_line $sdc_text] < 0} {
+  puts "FLAT: FAIL, $sdc does not set its port budgets by at_mean_arrival"
+  exit 1
+}
+proc read_flat_constraints {name outside} {
+  set path [file join build mrg_top flat_timing_${::corner}_${::mode}_$name.sdc]
+  set handle [open $path w]
+  puts $handle [string map [list $::measured_line "set outside $outside"] $::sdc_text]
+  close $handle
+  read_sdc $path
+  set_propagated_clock [all_clocks]
+}
+
+# Find the top register nearest the mean clock arrival of the top's own registers
+# The port budgets count from that mean. In the top's own timing the partitions are blocks and
+# take no part in it, while flat their 14,000 registers would move it about 50 ps later. The
+# arrivals are measured with the constraints read once without a reference, so that the clock
+# port's driving cell and the derates count.
+read_flat_constraints measure {[list -clock clk]}
+set arrivals {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set cell [get_property $pin instance]
+  if {[string match u_partition_* [get_full_name $cell]] || [string match fake* [get_property $cell ref_name]]} {
+    continue
+  }
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2.0}]
+  }
+}
+if {[dict size $arrivals] == 0} {
+  puts "FLAT: FAIL, no clock arrival found at the top's registers"
+  exit 1
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set reference ""
+set nearest ""
+dict for {name time} $arrivals {
+  if {$nearest eq "" || abs($time - $mean) < $nearest} {
+    set nearest [expr {abs($time - $mean)}]
+    set reference $name
+  }
+}
+puts [format "FLAT: %d top registers, mean clock arrival %.1f ps, port budgets from %s" \
+  [dict size $arrivals] $mean $reference]
+
+# Read the constraints with that register as the budgets' reference
+read_flat_constraints timed "\[list -clock clk -reference_pin \[get_pins {$reference}\]\]"
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
@@ -120,10 +173,16 @@ proc worst_path {label delay args} {
 }
 
 # Report the worst paths overall and across the boundary
+# Paths from or to a top port count from a reference register that is chosen by a few ps of
+# arrival, so they are reported here and judged by the top's own sign-off timing. The verdict
+# takes the paths between registers and macros, both levels' and those that cross between them.
+set sequential [all_registers -clock_pins]
+set captures [all_registers -data_pins]
 foreach delay {max min} {
-  set worst($delay) [worst_path "all paths" $delay]
-  worst_path "top to partition" $delay -through $into_partitions
-  worst_path "partition to top" $delay -through $out_of_partitions
+  worst_path "all paths" $delay
+  set worst($delay) [worst_path "between registers" $delay -from $sequential -to $captures]
+  worst_path "top to partition" $delay -through $into_partitions -from $sequential -to $captures
+  worst_path "partition to top" $delay -through $out_of_partitions -from $sequential -to $captures
 }
 
 puts "\nFLAT: top to partition, setup"
