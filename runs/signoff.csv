@@ -1,15 +1,15 @@
 name,figure,value
 mrg_partition,bench_latency_cycles,8
 mrg_partition,bench_words_per_cycle,16
-mrg_partition,cell_area_um2,2836.98
-mrg_partition,core_area_um2,11422.6
-mrg_partition,die_area_um2,12420.5
+mrg_partition,cell_area_um2,2885.1
+mrg_partition,core_area_um2,11516.6
+mrg_partition,die_area_um2,12518.8
 mrg_partition,excepted_endpoints,0
 mrg_partition,exceptions,1
-mrg_partition,hold_slack_ns,0.006681
+mrg_partition,hold_slack_ns,0.006982
 mrg_partition,period_ns,0.943
-mrg_partition,power_mw,25.2185
-mrg_partition,setup_slack_ns,0.066191
-mrg_partition,synth_cells,13755
+mrg_partition,power_mw,25.3383
+mrg_partition,setup_slack_ns,0.051691
+mrg_partition,synth_cells,14372
 mrg_partition,timed_endpoints,20561
-mrg_partition,wire_length_um,182171
+mrg_partition,wire_length_um,175907
