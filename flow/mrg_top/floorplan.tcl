@@ -306,27 +306,33 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Build the upper mesh over the whole die
-# M6 and M8 both run east-west, so M7 straps carry the current between them. The M8 and M9 pairs
-# repeat at half the bump pitch, so every other strap of a net takes a bump. The cut pitches keep
-# the default via arrays within the V6 and V8 spacing rules.
-set mesh_pitch [expr {$bump_pitch / 2.0}]
-set mesh_spacing [expr {$mesh_pitch / 2.0 - 1.6}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $mesh_spacing -pitch $mesh_pitch -offset 6.0
+# M6 and M8 both run east-west, so M7 straps carry the current between them. Each delay-line SRAM
+# draws about 8 mA in 6 by 17 um, and with M7 at 10.8 um and M8 and M9 pairs at 25 um the SRAMs
+# dropped 10.7% in the first whole sign-off. M8 and M9 carry no signals, so their pairs repeat at
+# an eighth of the bump pitch at the layers' widest strap, and M7 at a quarter of its old pitch.
+# The cut pitches keep the default via arrays within the V6 and V8 spacing rules.
+set mesh_pitch [expr {$bump_pitch / 8.0}]
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 2.7
+# An offset of 1 um keeps every M8 strap whole. With 6 um, a strap in the rows below the partitions
+# was cut to 1 um and broke M8 spacing to its neighbour.
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Strap the SRAM rails on M4 with denser M5
+# Strap the SRAM rails on M4 with denser M5 and M6
 # The core straps cross each SRAM about once per net, which left its rails the worst drop of the grid.
 # The grid's halo is narrower than the row keep-out, so that the core straps still reach the rails
 # of the rows just beyond the SRAM's ends.
 define_pdn_grid -name sram -voltage_domains Core -macro -cells $sram_master -orient $macro_orients \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.24 -pitch 1.44 -offset 0.36
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.384 -pitch 1.344 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Join the partition straps on M6 to the M7 straps
 define_pdn_grid -name partition -voltage_domains Core -macro -cells $partition_master -orient R0
@@ -337,8 +343,9 @@ add_pdn_connect -grid partition -layers {M7 M8}
 pdngen
 
 # Write the bump sites as power sources
-# Each rail has a bump every bump pitch along every other one of its M9 straps. The ground bumps
-# sit half a pitch north of the power bumps.
+# Each rail has a bump every bump pitch along one in eight of its M9 straps. The ground bumps sit
+# half a pitch north of the power bumps. A bump's pad covers a square of bump_pad, so it feeds every
+# strap of its net under the pad, at points a strap width apart along each.
 set sources {}
 foreach net_name {VDD VSS} shift {0.25 0.75} {
   set straps {}
@@ -350,21 +357,36 @@ foreach net_name {VDD VSS} shift {0.25 0.75} {
       }
     }
   }
+  set straps [lsort -real -index 0 $straps]
+  set first_x [lindex $straps 0 0]
   set points {}
-  set first_x [lindex [lsort -real -index 0 $straps] 0 0]
-  foreach strap [lsort -real -index 0 $straps] {
+  set bumps 0
+  foreach strap $straps {
     lassign $strap x low high
-    if {round(($x - $first_x) / $mesh_pitch) % 2 != 0} {
+    if {round(($x - $first_x) / $mesh_pitch) % round($bump_pitch / $mesh_pitch) != 0} {
       continue
     }
     for {set y [expr {$shift * $bump_pitch}]} {$y < $high - 1.0} {set y [expr {$y + $bump_pitch}]} {
-      if {$y > $low + 1.0} {
-        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      if {$y <= $low + 1.0} {
+        continue
+      }
+      incr bumps
+      foreach under $straps {
+        lassign $under under_x under_low under_high
+        if {abs($under_x - $x) > ($bump_pad - $mesh_width) / 2.0} {
+          continue
+        }
+        set step [expr {$bump_pad / round($bump_pad / $mesh_width)}]
+        for {set along [expr {$y - ($bump_pad - $step) / 2.0}]} {$along < $y + $bump_pad / 2.0} {set along [expr {$along + $step}]} {
+          if {$along > $under_low + $step / 2.0 && $along < $under_high - $step / 2.0} {
+            lappend points [format {["M9", %.3f, %.3f]} $under_x $along]
+          }
+        }
       }
     }
   }
   lappend sources "sources.$net_name = \[[join $points {, }]\]"
-  puts "[llength $points] $net_name bumps on M9"
+  puts "$bumps $net_name bumps on M9, fed at [llength $points] points"
 }
 set handle [open [file join $build_dir bumps.toml] w]
 puts $handle "\[power\]"

@@ -55,9 +55,13 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Power grid
-# The finishing stage feeds its drop estimate at each bump over a square of the strap width.
+# Bumps sit 50 um apart on each rail, with pads of 16 um. The M8 and M9 straps are as wide as the
+# layers allow, and the finishing stage feeds its drop estimate at each point under a pad over a
+# square of the strap width.
 set bump_pitch 50.0
-set bump_size 1.6
+set bump_pad 16.0
+set mesh_width 2.0
+set bump_size $mesh_width
 set supply_voltage 0.63
 # Workload power of one partition copy, its four SRAMs included, from the partition's sign-off run
 # p09. The drop estimate draws it at each copy's supply pins.
