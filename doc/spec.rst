@@ -521,8 +521,9 @@ The floorplan scripts size both levels from the synthesized netlists by
 query, so the outlines below are measured, not planned. The partition's
 synthesized cells and taps come to less area than planned, so its core is
 smaller than the planned 160 by 80 um at the same 46% utilization, which it
-reaches at the floorplan (46.3%). The top's width follows from the built
-partition row.
+reaches at the floorplan (46.4%). The top's width follows from the built
+partition row. The figures are those of the RTL after the changes of DR-16
+to DR-19 (run p11 for the partition, p14 for the top).
 
 .. list-table::
    :header-rows: 1
@@ -532,16 +533,16 @@ partition row.
      - Core
      - Area
    * - ``mrg_partition``
-     - 155.412 x 79.920 um
-     - 151.092 x 75.600 um, 2:1
-     - 12,421 um\ :sup:`2` die, 11,423 um\ :sup:`2` core
+     - 156.114 x 80.190 um
+     - 151.794 x 75.870 um, 2:1
+     - 12,519 um\ :sup:`2` die, 11,517 um\ :sup:`2` core
    * - ``mrg_top``
-     - 672.192 x 224.100 um, 3:1, less a notch of 224.208 x 112.050 um
+     - 675.216 x 225.180 um, 3:1, less a notch of 225.072 x 112.590 um
      - the die less a 1.08 um margin, with the same notch
-     - 125,516 um\ :sup:`2` die (150,638 um\ :sup:`2` bounding box)
+     - 126,704 um\ :sup:`2` die (152,045 um\ :sup:`2` bounding box)
 
 The partitions stand 4.32 um above the south edge with channels of
-10.044 um between them.
+10.206 um between them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -658,14 +659,18 @@ RTL freeze
 
 The RTL was frozen at commit ``ee6e534``, after the first full pass through
 layout and sign-off called for no change to it. Every later RTL change names
-its reason from a report, a review or a failing test.
+its reason from a report, a review or a failing test. One change followed,
+at commit ``9d0e103``: the hold of a traffic enable until the delay lines
+have refilled, one vote for each cluster, and the required reference
+cluster, for review cases DR-16, DR-17 and DR-19, whose directed bench runs
+failed on the frozen RTL.
 
 Measured size
 ~~~~~~~~~~~~~
 
 The cell and flop counts below come from the synthesis of the full design at
 SS for 943 ps, before scan, buffering and the clock tree, at a
-``LANE_SPAN`` of 12, and from the routed layouts of run p09. The partition
+``LANE_SPAN`` of 12, and from the routed layouts of runs p11 and p14. The partition
 comes out well under the planned 23,000 cells even at the widest accepted
 span, so ``LANE_SPAN`` stays at 12. The top's own logic is likewise under
 its planned 12,000 cells before layout. Layout adds repair buffers for the
@@ -683,16 +688,16 @@ to the planned 104,000 cells.
      - Flops
    * - ``mrg_partition``
      - 23,000
-     - 13,755
-     - 17,917
+     - 14,372
+     - 18,416
      - 3,610
    * - ``mrg_top``, own logic
      - 12,000
-     - 7,334
-     - 34,433
-     - 2,903
+     - 7,445
+     - 37,744
+     - 2,908
    * - Whole block
      - 104,000
-     - 62,354
-     - 106,101
-     - 17,343
+     - 64,933
+     - 111,408
+     - 17,348
