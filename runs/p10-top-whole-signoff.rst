@@ -15,10 +15,10 @@ The two failures:
 * ``ir``: drop/VDD 10.658% (at most 2), 74.6 mV at
   ``g_cluster[2].u_delay_line.u_line.u_macro`` (14.272, 193.056), and
   drop/VSS 16.599%, 116 mV at ``g_cluster[4]``'s SRAM. Each delay-line SRAM
-  draws about 5.8 mW (8 mA) in 6 by 17 um, and the grid fed them through M7
+  draws about 6.4 mW (9 mA) in 6 by 17 um, and the grid fed them through M7
   straps at 10.8 um and M8 and M9 pairs at 25 um. Of the 194.9 mW, the four
   partitions draw 100.9 mW at their M6 pins (their own runs' power, as the
-  top's drop analysis loads them) and the twelve SRAMs 70 mW.
+  top's drop analysis loads them) and the twelve SRAMs 77.2 mW.
 * ``electrical``: only the pending row for port buffers, which nothing
   failed under any more (``remove the row``). The port-buffer item passed.
 
