@@ -100,7 +100,8 @@ the block.
 The replies come from the far side of the pipeline and enter on the west,
 while the instruction words leave on the south edge toward the adjacent
 processors. The block's M8 and M9 meshes are fed at bumps on M9, spaced
-50 um apart for each rail, and the block routes no signal above M7.
+50 um apart for each rail with 16 um pads, and the block routes no signal
+above M7. The block draws about 196 mW on its workload at TT.
 
 Scan
 ----

@@ -441,10 +441,13 @@ Power
 -----
 
 A partition has M1 and M2 rails with M5 and M6 straps, and its supply pins
-are on M6. The top adds M8 and M9 meshes over the whole block outside the
-notch. They reach the partitions' M6 pins and the top's own M5 and M6 straps
-through via stacks, and are fed at bumps on M9 at a pitch of 50 um for each
-rail.
+are on M6. The top adds M7 straps at 2.7 um and M8 and M9 meshes of 2 um
+straps, a pair every 6.25 um, over the whole block outside the notch. They
+reach the partitions' M6 pins and the top's own M5 and M6 straps through via
+stacks, and are fed at bumps on M9 at a pitch of 50 um for each rail, each
+with a 16 um pad over the two or three straps of its net below it. Each
+delay-line SRAM gets M5 and M6 straps of its own over its M4 rails, joined to
+the M7 straps above.
 
 The static drop budget of each level and the SRAM powers are derived under
 Sizes and margins.
@@ -463,7 +466,7 @@ Routing and cells
      - M1, M2, M5, M6
    * - ``mrg_top``
      - M1 to M7
-     - M1, M2, M5, M6, M8, M9
+     - M1, M2, M5, M6, M7, M8, M9
 
 The unit resistance and capacitance of M2 to M7 that placement and clock tree
 estimates use are fitted to the extraction of this block.
@@ -640,6 +643,10 @@ the limit is split as 1% inside a partition and 2% in the top. The SRAMs are
 counted at 1.5 mW for each 256x64 macro and 0.6 mW for each 32x46 macro. A
 partition carries 4 x 1.5 = 6 mW of SRAM power, and the top 12 x 0.6 = 7.2 mW
 of its own beside the current that its mesh delivers to the four partitions.
+Sign-off adds these figures to the power that each SRAM's view gives, which
+for a 32x46 macro is 5.8 mW on the workload. The twelve delay-line SRAMs then
+draw about 77 mW in 6 by 17 um each, and they set the density of the top's
+mesh. The four partitions draw about 101 mW at their M6 pins.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
