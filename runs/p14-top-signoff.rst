@@ -82,3 +82,10 @@ SS and FF in both modes (setup +16.7 ps at SS from a spine register into
 target. Not met: the slack correlation on the top, 46.2 ps at the 90th
 percentile against 25 ps, and the global-route stage's margin (86.2 ps
 against 25 ps), both in ``signoff/pending``.
+
+Global routing ended with an overflow of 676 tracks on 637 gcell edges, at
+most 3 on one edge (M4 450, M2 138, M6 85), in the band above the middle of
+the partition row, where the spine registers feed the bus pins of all four
+partitions. The detailed router cleared it with no violation. The target of
+no overflow is not met; the flow's middle band for the shared registers
+(density 0.5) is the first thing to widen.

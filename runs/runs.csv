@@ -9,9 +9,9 @@ p06,9a2665c,mrg_partition,route,SS,func,58.7,0,7.5,0,0,,12421,,runs/p06-correlat
 p08,5561d0b,mrg_top,route,SS,func,59.9,0,6.2,1702,0,33478,125467,,runs/p08-top-first-pass.rst
 p09,641c854,mrg_partition,signoff,SS,func,66.2,0,6.7,0,0,17917,12421,49.8,runs/p09-both-levels-signoff.rst
 p09,641c854,mrg_top,signoff,SS,func,69.4,0,1.3,,0,34433,125516,,runs/p09-both-levels-signoff.rst
-p10,39fce1d,mrg_top,signoff,SS,func,47.7,0,5.2,,0,34659,125516,,runs/p10-top-whole-signoff.rst
-p11,1002360,mrg_partition,signoff,SS,func,51.7,0,7.0,,0,18416,12519,49.8,runs/p11-new-rtl-signoff.rst
+p10,39fce1d,mrg_top,signoff,SS,func,47.7,0,5.2,428,0,34659,125516,,runs/p10-top-whole-signoff.rst
+p11,1002360,mrg_partition,signoff,SS,func,51.7,0,7.0,1,0,18416,12519,49.8,runs/p11-new-rtl-signoff.rst
 p11,1002360,mrg_top,route,SS,func,10.2,0,6.6,,0,,,,runs/p11-new-rtl-signoff.rst
 p12,fc3c798,mrg_top,route,SS,func,29.0,0,6.2,,,,,,runs/p12-top-rc-fit.rst
 p13,a6b7885,mrg_top,route,SS,func,11.3,0,6.2,,,,,,runs/p13-top-estimate-by-rules.rst
-p14,34c8696,mrg_top,signoff,SS,func,28.0,0,4.9,,0,37744,126704,,runs/p14-top-signoff.rst
+p14,34c8696,mrg_top,signoff,SS,func,28.0,0,4.9,676,0,37744,126704,,runs/p14-top-signoff.rst

@@ -14,8 +14,12 @@ p11) and of the top (run p14) each ended with SIGNOFF PASS, in func and
 shift, at SS, TT and FF. The figures below come from those runs, on the flow
 and RTL of commit `34c8696`, and from the other runs named in `runs/`. The
 RTL was frozen at commit `ee6e534` and changed once since, at `9d0e103`, for
-the review cases DR-16, DR-17 and DR-19. One target of the requirements is
-open: the slack correlation of item 11 on the top (see Open items).
+the review cases DR-16, DR-17 and DR-19. At 46% utilization the partition's
+outline is 156.114 by 80.190 um (12,519 um2) and the top's 675.216 by
+225.180 um less a northeast notch of 225.072 by 112.590 um (126,704 um2).
+Two targets are open: the slack correlation of item 11 on the top, and a
+global-route overflow at the top that the detailed router cleared (see Open
+items).
 
 ## Targets and results
 
@@ -44,6 +48,8 @@ open: the slack correlation of item 11 on the top (see Open items).
 | Control outputs known after reset, four-state | no unknown | none over ten runs | `make trace-check` | met |
 | Line and branch coverage of the testbench | at least 90% | partition 100% and 100%, top 100% and 100% | p11, p14 | met |
 | DRC, LVS and routing, both levels | clean | no judged DRC marker, LVS clean, no router violation, no open or short, at both levels | p11, p14 | met |
+| Power on the workload at TT | none set | 25.3 mW a partition (18.0 mW in its SRAMs); 196.2 mW the whole block | p11, p14 | reported |
+| Global-route overflow | none | partition 1 track on 1 gcell edge; top 676 tracks on 637 edges, at most 3 on one edge, in the spine band above the middle of the partition row; both routed in detail with no violation | p11, p14 | **open** |
 | Estimated against extracted slack, 500 worst endpoints | 25 ps at the 90th percentile | 13.2 ps partition, 46.2 ps top (best of three attempts on the top: 42.1 ps) | p11, p14 | partition met, **top open** |
 | Stage setup margins (placement, clock tree, global route) | within written margins | partition 42.0, 0.7, 12.6 ps; top 46.7, 15.8, 86.2 ps; against 47, 35, 25 | p11, p14 | partition met, **top open** (global route) |
 
@@ -67,6 +73,13 @@ judged by the top's own sign-off timing, against its own registers.
   the 350 to 500 um bus nets other layers than their global routes, and the
   global-route estimate puts the top's clock tree about 76 ps late. Both
   rows are in `signoff/pending`.
+- Global routing of the top ends with an overflow of 676 tracks on 637
+  gcell edges (at most 3 on one edge, mostly M4 and M2), in the band above
+  the middle of the partition row where the spine registers feed the four
+  partitions' bus pins. The detailed router cleared it with no violation,
+  and sign-off's routing check passed, but the target of no overflow is
+  not met. Runs p08 and p10 had the same band (1,702 and 428 tracks). The
+  partition overflows by one track on one edge.
 - Surviving mutants: two in the partition (lost resets of `lane_error` and
   `traffic_enabled`, registers that reload from reset values before the
   partition's reset ends) and three in the top (clock-gate enables of the
