@@ -124,7 +124,7 @@ coverage and mutants) on both levels, the bench traces against the Python
 model, the placement of the partition with its equivalence proof, floorplan
 check and scan shift simulation, each seen failing once on a damaged input,
 and the early sign-off checks of both levels. It ends with a line
-`ci: N passed, N failed`, and took 16 minutes here.
+`ci: N passed, N failed`, and took about 20 minutes here on commit `bdda28e` (16 passed, 0 failed).
 
 Stages are redone when the content of their inputs changes. Results go to
 `build/`, which is not part of the repository.
