@@ -30,3 +30,10 @@ top_supply_layer = "M6"
 # Action-template SRAM power
 [power]
 macro_mw = { fakeram_256x64 = 1.5 }
+
+# Outline at 46% utilization of standard cells and SRAMs over the core, set at RTL freeze
+# (156.1 by 80.2 um); the bounds allow one point of utilization either way
+[[goal]]
+figure = "die_area_um2"
+min = 12250.0
+max = 12800.0

@@ -67,3 +67,9 @@ min = 16.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9.0
+
+# Outline set at RTL freeze from the partition row (675.2 by 225.2 um less the notch); the
+# figure is the bounding box, and the ceiling is the row with 12 um channels and edges
+[[goal]]
+figure = "die_area_um2"
+max = 156500.0
