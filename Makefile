@@ -1,7 +1,8 @@
 # Chiffchaff-MRG build
 
-LEVEL ?= mrg_partition
-LEVELS := mrg_partition mrg_top
+# A level is a folder under flow with its own setup, floorplan, clock and ECO files.
+LEVELS := $(patsubst flow/%/setup.tcl,%,$(wildcard flow/*/setup.tcl))
+include project.mk
 BUILD := build/$(LEVEL)
 MODES := func shift
 
@@ -10,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
-.PHONY: FORCE help synth reference equiv timing early clean test trace-check script-tests handoff signoff
+.PHONY: FORCE help synth reference equiv timing early clean test trace-check script-tests handoff update-handoff signoff flat-timing
 
 FORCE:
 
@@ -41,16 +42,18 @@ $(1): $(1).digest | $(call files_of,$(2))
 	$(3)
 endef
 
-# Sources of each level
+# Sources of the level, as its design description lists them
 # Packages go first, because the sources are read as one unit.
 order_sources = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
-RTL_mrg_partition := $(call order_sources,$(wildcard rtl/mrg_partition*.sv) rtl/clock_gate.sv rtl/sram_1p_256x64.sv)
-RTL_mrg_top := $(call order_sources,$(wildcard rtl/*.sv))
-RTL := $(RTL_$(LEVEL))
+RTL := $(call order_sources,$(shell python3 scripts/bench_files.py --rtl designs/$(LEVEL).json))
+ifeq ($(strip $(RTL)),)
+$(error no sources for $(LEVEL) in designs/$(LEVEL).json)
+endif
 LIBRARY_SETUP := flow/lib/libraries.tcl flow/lib/wire_rc.tcl
+LEVEL_SETUP := flow/$(LEVEL)/setup.tcl
 
 # Synthesis
-SYNTH_INPUTS := $(RTL) tools/synth.tcl $(LIBRARY_SETUP) constraints/$(LEVEL).func.sdc \
+SYNTH_INPUTS := $(RTL) tools/synth.tcl $(LIBRARY_SETUP) $(LEVEL_SETUP) constraints/$(LEVEL).func.sdc \
 	$(call values,FLOW_HOME SYNTH_VERSION)
 SYNTH_RECIPE = @echo "synth: $(LEVEL), log in $(BUILD)/synth.log"; \
 	OUT_DIR=$(BUILD) $(SYNTH_RUN) tools/synth.tcl $(RTL) > $(BUILD)/synth.log 2>&1 \
@@ -63,7 +66,7 @@ $(BUILD)/synth_stages: $(BUILD)/synth.v ;
 synth: $(BUILD)/synth.v ## synthesize LEVEL at SS for the functional clock
 
 # Equivalence reference
-REFERENCE_INPUTS := $(RTL) tools/reference.tcl flow/lib/libraries.tcl $(call values,FLOW_HOME SYNTH_VERSION)
+REFERENCE_INPUTS := $(RTL) tools/reference.tcl flow/lib/libraries.tcl $(LEVEL_SETUP) $(call values,FLOW_HOME SYNTH_VERSION)
 REFERENCE_RECIPE = @echo "reference: $(LEVEL), log in $(BUILD)/reference.log"; \
 	OUT_DIR=$(BUILD) $(SYNTH_RUN) tools/reference.tcl $(RTL) > $(BUILD)/reference.log 2>&1 \
 	|| { tail -n 30 $(BUILD)/reference.log; exit 1; }
@@ -95,60 +98,6 @@ early: $(EARLY_DESIGN) ## run sign-off's early checks on LEVEL (EARLY_DESIGN, de
 	@test -f signoff/$(LEVEL).toml || { echo "early: signoff/$(LEVEL).toml is missing"; exit 1; }
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_DESIGN)
 
-# Bench traces against the reference model, four-state
-# Each run's trace is replayed through the Python model, and its control outputs must be known from
-# six edges after reset.
-TRACE_RUNS := workload:1 lanes:5 reset:8 registers:9 templates:4 reads:3 tags:11 fill_enable:12 sparse_tags:13 repeat_lanes:14
-trace-check: ## run bench runs four-state and check their traces against the model
-	@mkdir -p build/sim
-	@python3 scripts/bench_files.py designs/mrg_top.json > build/sim/files.f
-	@for run in $(TRACE_RUNS); do \
-	  test=$${run%%:*}; seed=$${run##*:}; trace=build/sim/$$test.trace; \
-	  echo "trace-check: $$test, seed $$seed"; \
-	  $(SIM_RUN) -f build/sim/files.f --top mrg_tb +test=$$test +seed=$$seed +trace > $$trace 2> build/sim/$$test.log \
-	    || { tail -n 5 $$trace build/sim/$$test.log; exit 1; }; \
-	  tail -n 1 $$trace | grep -qx 'BENCH PASS' || { tail -n 5 $$trace; exit 1; }; \
-	  python3 model/check_trace.py --progress 0 $$trace || exit 1; \
-	  python3 scripts/check_reset_x.py $$trace || exit 1; \
-	done
-
-# Hand-off views of each level
-# The partition's LEF and timing views come from its abstract, the top's from its own layout. Each level
-# hands off its GDS, final netlist, extracted SPEF and the SDC of each mode.
-HANDOFF := build/handoff
-handoff: ## copy the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff
-	@for level in $(LEVELS); do \
-	  for file in final.gds final.v final.spef final.def; do \
-	    test -f build/$$level/$$file || { echo "handoff: build/$$level/$$file is missing, run make finish LEVEL=$$level"; exit 1; }; \
-	  done; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	  test -f build/$$level/abstract/$$level.lef \
-	    || { echo "handoff: run make abstract LEVEL=$$level ABSTRACT_STAGE=final"; exit 1; }; \
-	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  echo "handoff: $$level"; \
-	done
-	@ls -l $(HANDOFF)/*
-
-# Whole sign-off of both levels from the committed files
-# The partition is built and signed off first, because the top takes its views and its verdict.
-signoff: ## build both levels to GDS and run the whole sign-off and the project's own checks on each
-	$(MAKE) finish LEVEL=mrg_partition
-	$(MAKE) abstract LEVEL=mrg_partition ABSTRACT_STAGE=final
-	signoff run signoff/mrg_partition.toml -j $(THREADS)
-	$(MAKE) finish LEVEL=mrg_top
-	$(MAKE) abstract LEVEL=mrg_top ABSTRACT_STAGE=final
-	signoff run signoff/mrg_top.toml -j $(THREADS)
-	$(MAKE) handoff
-	$(MAKE) scan-shift LEVEL=mrg_partition
-	$(MAKE) scan-shift LEVEL=mrg_top
-	$(MAKE) measure LEVEL=mrg_partition
-	$(MAKE) measure LEVEL=mrg_top
-	$(MAKE) flat-timing
-	$(MAKE) stage-margins LEVEL=mrg_partition
-	$(MAKE) correlate-slack LEVEL=mrg_partition
-
 # Project tests, as CI runs them
 test: ## run the project's tests: sign-off function checks, traces, partition placement and early checks
 	@bash scripts/run_tests.sh
@@ -157,6 +106,12 @@ test: ## run the project's tests: sign-off function checks, traces, partition pl
 script-tests: ## show that the project's own checks fail on bad inputs
 	@echo "script-tests: unknown cfg_in_ready after reset"
 	@! python3 scripts/check_reset_x.py tests/cases/reset_x_unknown_ready.trace > /dev/null
+	@echo "script-tests: flow library with a level's name planted"
+	@rm -rf build/flow_library_bad && mkdir -p build/flow_library_bad
+	@cp -r Makefile flow tools build/flow_library_bad/
+	@patch -s -p1 -d build/flow_library_bad < tests/faults/flow_library_level_name.patch
+	@! python3 scripts/check_flow_library.py --root build/flow_library_bad > build/flow_library_bad/check.log
+	@grep -q "FAIL, flow/lib/tech.tcl:.* (level name)" build/flow_library_bad/check.log
 	@echo "script-tests: reference model self-test, corrupted traces included"
 	@python3 -m unittest discover -s model
 

@@ -1,6 +1,6 @@
 # Checks of scan, layout figures and flat timing
 
-.PHONY: scan-shift scan-shift-bad measure flat-timing
+.PHONY: scan-shift scan-shift-bad measure sram-hold check-flow-library
 
 PYTHON_EXE ?= python3
 
@@ -24,21 +24,6 @@ scan-shift-bad: ## show scan-shift failing on a netlist copy with two scan input
 measure: ## measure LEVEL's latest layout against the specification's targets into build/LEVEL/measure.json
 	@$(PYTHON_EXE) scripts/measure.py --level $(LEVEL) $(if $(LAYOUT_DEF),--def $(LAYOUT_DEF))
 
-# Flat timing of the top with every partition copy, one session a corner and mode
-FLAT_CORNERS ?= SS FF
-flat-timing: ## time the top and its partitions flat at SS and FF in every mode, logs in build/mrg_top
-	@mkdir -p build/mrg_top
-	@failed=0; \
-	for corner in $(FLAT_CORNERS); do \
-	  for mode in $(MODES); do \
-	    log=build/mrg_top/flat_timing_$${corner}_$$mode.log; \
-	    echo "flat-timing: $$corner $$mode, log in $$log"; \
-	    CORNER=$$corner MODE=$$mode $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
-	    grep -E '^FLAT: (mrg_|ESTIMATED|all paths|top to partition |partition to top |PASS|FAIL)' $$log; \
-	  done; \
-	done; \
-	exit $$failed
-
 # Hold at the SRAM inputs of LEVEL's final layout, and the hold buffers that drive them
 sram-hold: ## report the worst hold slack at the SRAM input pins of LEVEL's final layout
 	@test -f $(BUILD)/final.odb || { echo "sram-hold: $(BUILD)/final.odb is missing"; exit 1; }
@@ -46,3 +31,7 @@ sram-hold: ## report the worst hold slack at the SRAM input pins of LEVEL's fina
 	status=$$?; \
 	grep -E '^(SRAM_HOLD|ERROR)' $(BUILD)/sram_hold.log; \
 	exit $$status
+
+# Flow library free of any level's names and values
+check-flow-library: ## fail where the flow library, the tools' files or the Makefile name a level or hold its values
+	@python3 scripts/check_flow_library.py

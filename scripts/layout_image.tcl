@@ -13,7 +13,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-foreach macro $level_macros($level) {
+foreach macro $level_macros {
   read_lef $macro_lef($macro)
 }
 read_def $def

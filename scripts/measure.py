@@ -63,8 +63,9 @@ def judge(name, value, unit, limit, passed):
 def library_lefs(level):
     script = (
         "source flow/lib/libraries.tcl\n"
+        f"source flow/{level}/setup.tcl\n"
         "set files [concat [list $tech_lef] $cell_lefs]\n"
-        f"foreach macro $level_macros({level}) {{ lappend files $macro_lef($macro) }}\n"
+        "foreach macro $level_macros { if {$macro ni $hardened_blocks} { lappend files $macro_lef($macro) } }\n"
         "puts [join $files \\n]\n"
     )
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)

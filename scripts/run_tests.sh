@@ -52,6 +52,7 @@ signoff_early() {
 step tools need_tools
 step lock signoff lock
 step script-tests make -s script-tests
+step flow-library make -s check-flow-library
 step partition-function signoff_only signoff/mrg_partition.toml lock,design,bench,coverage,mutants build/ci/partition-function
 step top-function signoff_only signoff/mrg_top.toml lock,design,bench,coverage,mutants build/ci/top-function
 step model-trace make -s THREADS=$threads trace-check

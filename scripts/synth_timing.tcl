@@ -5,11 +5,14 @@ set mode $::env(MODE)
 
 # Slow corner
 source flow/lib/libraries.tcl
+source flow/$level/setup.tcl
 foreach file $liberty_files(SS) {
     read_liberty $file
 }
-foreach macro $level_macros($level) {
-    read_liberty $macro_liberty($macro)
+foreach macro $level_macros {
+    if {$macro ni $hardened_blocks} {
+        read_liberty $macro_liberty($macro)
+    }
 }
 
 # Netlist and constraints

@@ -27,13 +27,13 @@ foreach flavour $threshold_flavours {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 
-# SRAM macros
-# The kit has a typical view of each macro only, and that file stands in at every corner.
-# Read the macro Liberty after the standard cells, because the first library sets the time unit.
-set level_macros(mrg_partition) {fakeram_256x64}
-set level_macros(mrg_top) {fakeregfile_32x46}
-foreach macro {fakeram_256x64 fakeregfile_32x46} {
-    set macro_lef($macro) $platform_dir/lef/$macro.lef
+# Kit macros
+# The kit has a typical view of each macro only, and that file stands in at every corner. A level names
+# its macros in its setup, and the macro Liberty is read after the standard cells, because the first
+# library sets the time unit.
+foreach lef [glob -nocomplain $platform_dir/lef/fake*.lef] {
+    set macro [file rootname [file tail $lef]]
+    set macro_lef($macro) $lef
     set macro_liberty($macro) $liberty_dir/$macro.lib
 }
 

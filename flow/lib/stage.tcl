@@ -3,7 +3,7 @@
 set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
 
 if {![info exists ::env(LEVEL)]} {
-  puts "ERROR: set LEVEL to the level to build (mrg_partition or mrg_top)"
+  puts "ERROR: set LEVEL to a level of the flow, a folder under flow with a setup.tcl"
   exit 1
 }
 set level $::env(LEVEL)
@@ -49,7 +49,7 @@ proc read_views {corners} {
   foreach lef $::cell_lefs {
     read_lef $lef
   }
-  foreach macro $::level_macros($::level) {
+  foreach macro $::level_macros {
     read_lef $::macro_lef($macro)
   }
   if {[llength $corners] > 1} {
@@ -63,7 +63,7 @@ proc read_views {corners} {
     foreach lib $::liberty_files($corner) {
       read_liberty {*}$option $lib
     }
-    foreach macro $::level_macros($::level) {
+    foreach macro $::level_macros {
       if {[info exists ::macro_corner_liberty($macro,$corner)]} {
         read_liberty {*}$option $::macro_corner_liberty($macro,$corner)
       } else {
@@ -374,8 +374,8 @@ proc report_cell_counts {stage} {
 # An endpoint counts under ports when its worst path starts or ends at a port.
 proc report_hold_groups {stage} {
   foreach corner $::view_corners {
-    set counts [dict create ports 0 scan_in 0 macro 0 registers 0]
-    set worst [dict create ports 0 scan_in 0 macro 0 registers 0]
+    set counts [dict create ports 0 scan_links 0 macro 0 registers 0]
+    set worst [dict create ports 0 scan_links 0 macro 0 registers 0]
     set option {}
     if {[llength $::view_corners] > 1} {
       set option [list -corner $corner]
@@ -389,7 +389,7 @@ proc report_hold_groups {stage} {
       } elseif {[llength [get_ports -quiet [get_full_name $end]]]} {
         set kind ports
       } elseif {[get_property $end lib_pin_name] eq "SI"} {
-        set kind scan_in
+        set kind scan_links
       } elseif {[[[ord::get_db] findMaster [get_property [get_property $end instance] ref_name]] isBlock]} {
         set kind macro
       } else {

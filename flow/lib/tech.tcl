@@ -3,19 +3,11 @@
 set lib_dir [file dirname [info script]]
 source $lib_dir/libraries.tcl
 
-# Layer limits of each level
-# Signals start on M2 and clock wires on M4, as in the kit. Only the upper limit follows the level.
-switch $::env(LEVEL) {
-    mrg_partition {
-        set top_signal_layer M6
-        set top_supply_layer M6
-    }
-    mrg_top {
-        set top_signal_layer M7
-        set top_supply_layer M9
-    }
-    default {
-        error "tech.tcl: unknown level $::env(LEVEL)"
+# Layer limits
+# Signals start on M2 and clock wires on M4, as in the kit. Each level sets the upper limits.
+foreach name {top_signal_layer top_supply_layer} {
+    if {![info exists $name]} {
+        error "tech.tcl: the level's setup sets no $name"
     }
 }
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer

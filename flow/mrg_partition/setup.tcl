@@ -17,6 +17,8 @@ set site_name asap7sc7p5t
 # Template SRAMs
 # The slot number is read from the generate block in each macro's hierarchical name.
 set macro_master fakeram_256x64
+set level_macros [list $macro_master]
+set hardened_blocks {}
 set macro_slot_pattern {g_slot\\?\[([0-9]+)}
 set macro_orients {R0 MY}
 set macro_halo 2.16
@@ -29,6 +31,11 @@ set slot_count 4
 
 # Room for hold buffers in front of the SRAM pins
 set pin_strip_width 3.24
+
+# Layers
+# The partition keeps M7 and above free for the top's wires and mesh.
+set top_signal_layer M6
+set top_supply_layer M6
 
 # Ports
 set pin_layer_horizontal M4

@@ -7,8 +7,9 @@ set fast_corner FF
 
 # Partition abstract
 # The top reads each partition as a hardened block, with the partition's own view at each corner.
+set partition_master mrg_partition
+set hardened_blocks [list $partition_master]
 set partition_abstract_dir [file normalize [file join [file dirname [info script]] .. .. build mrg_partition abstract]]
-lappend level_macros(mrg_top) mrg_partition
 set macro_lef(mrg_partition) [file join $partition_abstract_dir mrg_partition.lef]
 set macro_liberty(mrg_partition) [file join $partition_abstract_dir mrg_partition_ss.lib]
 foreach corner {SS TT FF} {
@@ -20,7 +21,6 @@ foreach corner {SS TT FF} {
 set site_name asap7sc7p5t
 set core_margin 1.08
 set macro_grid 0.432
-set partition_master mrg_partition
 set partition_count 4
 set partition_channel 10.0
 set partition_lift 4.32
@@ -35,9 +35,15 @@ set sram_north_gap 3.0
 set sram_south_gap 24.0
 set macro_orients {R0 MY}
 set macro_halo 2.0
+set level_macros [list $sram_master $partition_master]
 
 # Middle registers of the row
 set middle_band_density 0.5
+
+# Layers
+# M8 and M9 carry only the supply mesh.
+set top_signal_layer M7
+set top_supply_layer M9
 
 # Ports
 set pin_layer_horizontal {M4 M6}
