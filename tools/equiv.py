@@ -8,19 +8,20 @@ import shutil
 import subprocess
 import sys
 
-# Ports that only scan drives, compared in the scan shift simulation instead
-SCAN_OUTPUTS = ["scan_out"]
-
-
-def liberty_files(level):
+# Libraries and scan ports from the level's setup
+def level_settings(level):
     script = (
         "source flow/lib/libraries.tcl\n"
-        f"set files $liberty_files(SS)\n"
-        f"foreach macro $level_macros({level}) {{ lappend files $macro_liberty($macro) }}\n"
+        f"source flow/{level}/setup.tcl\n"
+        "set files $liberty_files(SS)\n"
+        "foreach macro $level_macros { if {$macro ni $hardened_blocks} { lappend files $macro_liberty($macro) } }\n"
+        "puts \"$scan_out_port $scan_enable_port\"\n"
         "puts [join $files \\n]\n"
     )
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
-    return result.stdout.split()
+    lines = result.stdout.split("\n")
+    scan_output, scan_enable = lines[0].split()
+    return scan_output, scan_enable, [line for line in lines[1:] if line]
 
 
 def drop_ports(text, top, ports):
@@ -42,7 +43,7 @@ def drop_ports(text, top, ports):
     return text
 
 
-def write_job(path, level, netlist_name, libraries, budget, threads):
+def write_job(path, level, netlist_name, libraries, scan_enable, budget, threads):
     quoted = ", ".join(f"'{library}'" for library in libraries)
     lines = [
         "input_paths:",
@@ -55,7 +56,7 @@ def write_job(path, level, netlist_name, libraries, budget, threads):
         "golden_x: free",
         "coarse_cells: true",
         "clock: ['clk']",
-        "constants: {scan_en: 0}",
+        f"constants: {{{scan_enable}: 0}}",
         "hints: ['inputs/synth_stages']",
         f"budget_wall_s: {budget}",
         f"threads: {threads}",
@@ -85,17 +86,19 @@ def main():
     print(f"equiv: {args.level} {netlist_name} against the RTL, in {work}", flush=True)
 
     # Copy the reference, the hints and the netlist without its scan outputs
+    # The scan outputs are driven only by the chains, and the scan shift simulation compares them.
+    scan_output, scan_enable, libraries = level_settings(args.level)
     for name in ("reference.v", "reference.v.boxes"):
         shutil.copy(os.path.join(build, name), inputs)
     shutil.copytree(os.path.join(build, "synth_stages"), os.path.join(inputs, "synth_stages"))
     with open(args.netlist) as handle:
         text = handle.read()
     with open(os.path.join(inputs, netlist_name), "w") as handle:
-        handle.write(drop_ports(text, args.level, SCAN_OUTPUTS))
+        handle.write(drop_ports(text, args.level, [scan_output]))
 
     threads = os.environ.get("THREADS", "4")
     write_job(os.path.join(work, "job.yaml"), args.level, netlist_name,
-              liberty_files(args.level), args.budget, threads)
+              libraries, scan_enable, args.budget, threads)
 
     # Prove
     command = args.run.split() + ["job.yaml"]

@@ -6,21 +6,21 @@ set_thread_count $::env(THREADS)
 
 # Read the slow corner
 source flow/lib/libraries.tcl
+source flow/$level/setup.tcl
 read_liberty {*}$liberty_files(SS)
-foreach macro $level_macros($level) {
-    read_liberty $macro_liberty($macro)
+foreach macro $level_macros {
+    if {$macro ni $hardened_blocks} {
+        read_liberty $macro_liberty($macro)
+    }
 }
 read_lef $tech_lef {*}$cell_lefs
 source flow/lib/wire_rc.tcl
 set_dont_use $dont_use_cells
 
 # Read the sources
-# The top sees each partition as the hardened block that it will be.
-if {$level eq "mrg_top"} {
-    read_rtl -top mrg_top -blackbox mrg_partition {*}$argv
-} else {
-    read_rtl -top $level {*}$argv
-}
+# A level sees each block that is hardened on its own as a black box.
+set blackboxes [concat {*}[lmap block $hardened_blocks {list -blackbox $block}]]
+read_rtl -top $level {*}$blackboxes {*}$argv
 
 # Keep every register as written
 # The RTL check of sign-off pairs registers by name, and the scan swap needs the stored value, not its complement.
