@@ -3,7 +3,9 @@
 .PHONY: floorplan place cts grt route finish abstract image routed-image clock-report check-floorplan
 
 PNR_LIBRARY := flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/tech.tcl $(LIBRARY_SETUP)
-PNR_COMMON := $(PNR_LIBRARY) flow/$(LEVEL)/setup.tcl constraints/$(LEVEL).func.sdc \
+# A level that holds hardened blocks is remade when their views change.
+BLOCK_VIEWS := $(shell tclsh scripts/level_views.tcl $(LEVEL))
+PNR_COMMON := $(PNR_LIBRARY) flow/$(LEVEL)/setup.tcl constraints/$(LEVEL).func.sdc $(BLOCK_VIEWS) \
 	$(call values,FLOW_HOME PNR_VERSION)
 
 # Run one stage script in batch, with its log beside the database

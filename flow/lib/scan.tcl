@@ -75,11 +75,13 @@ proc swap_scan_flops {} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
     }
     set placed [$inst isPlaced]
+    set status [$inst getPlacementStatus]
     set location [$inst getLocation]
     set orient [$inst getOrient]
     set group [$inst getGroup]
 
-    # Keep the flop in its placement group, or the group's region loses it
+    # Keep the flop in its placement group and at its status, or a register that the floorplan
+    # placed would move
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $twin $name]
     if {$group ne "NULL"} {
@@ -94,7 +96,7 @@ proc swap_scan_flops {} {
     if {$placed} {
       $scan setOrient $orient
       $scan setLocation {*}$location
-      $scan setPlacementStatus PLACED
+      $scan setPlacementStatus $status
     }
     incr swapped
   }

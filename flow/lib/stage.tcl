@@ -19,6 +19,9 @@ if {[info exists ::env(THREADS)]} {
 }
 set_thread_count $threads
 
+# Read the router's own commands
+source [file join $flow_root tools hooks.tcl]
+
 # Read the kit's file lists and the level's settings
 source [file join $flow_root flow lib libraries.tcl]
 source [file join $level_dir setup.tcl]

@@ -207,16 +207,21 @@ proc loaded_registers {net {depth 8}} {
   return $registers
 }
 
-# Hold registers shared by every partition to a band at the middle of the row
+# Place the registers shared by every partition in a band at the middle of the row
 # Such a register drives or takes the same pin on all four copies, so its best place lies midway
-# between the outer two, above the span of those pins. The band takes the registers at half density.
+# between the outer two, above the span of those pins. Each register stands above the middle of
+# its pin's four copies, on a site of its own, and stays there. Registers in a placement region
+# would draw the repair buffers of their nets into it too.
 proc middle_band {name patterns bottom} {
-  set registers [dict create]
+  set targets [dict create]
   set served [dict create]
   set low 1e9
   set high -1e9
+  set west_x [microns [[[lindex $::partitions 0] getBBox] xMin]]
+  set east_x [microns [[[lindex $::partitions end] getBBox] xMin]]
+  set middle [expr {($west_x + $east_x) / 2.0}]
   foreach partition $::partitions {
-    set west_x [microns [[$partition getBBox] xMin]]
+    set partition_x [microns [[$partition getBBox] xMin]]
     foreach iterm [$partition getITerms] {
       set pin_name [[$iterm getMTerm] getName]
       set wanted 0
@@ -233,61 +238,252 @@ proc middle_band {name patterns bottom} {
       } else {
         set found [loaded_registers [$iterm getNet]]
       }
+      set offset [expr {[pin_x $iterm] - $partition_x}]
       foreach register $found {
-        dict set registers [$register getName] $register
+        dict lappend targets [$register getName] $offset
         dict set served [$register getName] [$partition getName] 1
       }
       if {[llength $found] > 0} {
-        set low [expr {min($low, [pin_x $iterm] - $west_x)}]
-        set high [expr {max($high, [pin_x $iterm] - $west_x)}]
+        set low [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
       }
     }
   }
 
   # Keep only the registers that every partition shares
+  set entries {}
   dict for {register_name partition_names} $served {
-    if {[dict size $partition_names] < [llength $::partitions]} {
-      dict unset registers $register_name
+    if {[dict size $partition_names] == [llength $::partitions]} {
+      set offsets [dict get $targets $register_name]
+      set target [expr {$middle + [::tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      lappend entries [list $target $register_name]
     }
   }
-  if {[dict size $registers] == 0} {
+  if {[llength $entries] == 0} {
     stage_fail "no registers are shared by the $name pins of every partition"
   }
 
-  set area 0.0
-  dict for {register_name register} $registers {
+  # Spread the registers over as many rows as their pitch needs, each at the free site nearest
+  # east of its target in the row with the most room there. Tap cells keep their sites.
+  set x0 [expr {$middle + $low}]
+  set x1 [expr {$middle + $high}]
+  set site_width 0.054
+  set row_height 0.27
+  set widths [dict create]
+  set total 0.0
+  foreach entry $entries {
+    set register [$::block findInst [lindex $entry 1]]
     set master [$register getMaster]
     set twin [[ord::get_db] findMaster [scan_twin_name [$master getName]]]
     if {$twin ne "NULL"} {
       set master $twin
     }
-    set area [expr {$area + [master_area $master]}]
+    dict set widths [lindex $entry 1] [microns [$master getWidth]]
+    set total [expr {$total + [microns [$master getWidth]] / $::middle_band_density}]
   }
-  set west_x [microns [[[lindex $::partitions 0] getBBox] xMin]]
-  set east_x [microns [[[lindex $::partitions end] getBBox] xMin]]
-  set middle [expr {($west_x + $east_x) / 2.0}]
-  set x0 [expr {$middle + $low}]
-  set x1 [expr {$middle + $high}]
-  set height [snap_up [expr {$area / ($x1 - $x0) / $::middle_band_density}] 0.27]
-  set height [expr {max($height, 2.16)}]
-  set top [expr {$bottom + $height}]
-
-  set region [odb::dbRegion_create $::block $name]
-  odb::dbBox_create $region {*}[lmap value [list $x0 $bottom $x1 $top] {expr {round($value * $::dbu)}}]
-  set group [odb::dbGroup_create $region $name]
-  dict for {register_name register} $registers {
-    $group addInst $register
+  set row_count [expr {int(ceil($total / ($x1 - $x0)))}]
+  set rows {}
+  set taps {}
+  for {set index 0} {$index < $row_count} {incr index} {
+    set y [expr {$bottom + $index * $row_height}]
+    set core_row ""
+    foreach candidate [$::block getRows] {
+      if {abs([microns [lindex [$candidate getOrigin] 1]] - $y) < 1e-3} {
+        set core_row $candidate
+      }
+    }
+    if {$core_row eq ""} {
+      stage_fail "no row at y $y for the $name band"
+    }
+    lappend rows $core_row
+    set blocked {}
+    foreach inst [$::block getInsts] {
+      set box [$inst getBBox]
+      if {[$inst getPlacementStatus] ne "NONE" && abs([microns [$box yMin]] - $y) < 1e-3} {
+        lappend blocked [list [microns [$box xMin]] [microns [$box xMax]]]
+      }
+    }
+    for {set strap [expr {$::core_margin + $::core_strap_offset}]} {$strap < $x1 + 1.0} \
+        {set strap [expr {$strap + $::core_strap_pitch}]} {
+      if {$strap > $x0 - 1.0} {
+        lappend blocked [list [expr {$strap - $::strap_clearance}] \
+          [expr {$strap + $::core_strap_pair + $::strap_clearance}]]
+      }
+    }
+    lappend taps $blocked
   }
-  puts [format "%s band %.1f %.1f %.1f %.1f um, %d registers" $name $x0 $bottom $x1 $top [dict size $registers]]
+  set row_ends [lrepeat $row_count $x0]
+  set placed 0
+  foreach entry [lsort -real -index 0 $entries] {
+    lassign $entry target register_name
+    set width [dict get $widths $register_name]
+    set pitch [snap_up [expr {$width / $::middle_band_density}] $site_width]
+    set wanted [snap [expr {max($x0, $target - $width / 2.0)}] $site_width]
+    set best ""
+    for {set index 0} {$index < $row_count} {incr index} {
+      set x [expr {max($wanted, [lindex $row_ends $index])}]
+      set moved 1
+      while {$moved} {
+        set moved 0
+        foreach span [lindex $taps $index] {
+          lassign $span low_x high_x
+          if {$x < $high_x - 1e-6 && $x + $width > $low_x + 1e-6} {
+            set x [snap_up $high_x $site_width]
+            set moved 1
+          }
+        }
+      }
+      if {$best eq "" || $x < [lindex $best 1] - 1e-6} {
+        set best [list $index $x]
+      }
+    }
+    lassign $best index x
+    lset row_ends $index [expr {$x + $pitch}]
+    set register [$::block findInst $register_name]
+    $register setOrient [[lindex $rows $index] getOrient]
+    $register setLocation [expr {round($x * $::dbu)}] [expr {round(($bottom + $index * $row_height) * $::dbu)}]
+    $register setPlacementStatus FIRM
+    incr placed
+  }
+  set top [expr {$bottom + $row_count * $row_height}]
+  puts [format "%s band %.1f %.1f %.1f %.1f um, %d registers in %d rows, east end %.1f um" $name $x0 \
+    $bottom $x1 $top $placed $row_count [::tcl::mathfunc::max {*}$row_ends]]
   return $top
 }
-
-set band_top [middle_band spine {bus_*} [expr {$partition_top + $macro_halo}]]
-middle_band branch {cfg_req_* cfg_rsp_* traffic_enable} $band_top
 
 # Insert well taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place the shared registers between the taps
+set band_bottom [expr {$core_margin + [snap_up [expr {$partition_top + $spine_band_lift - $core_margin}] 0.27]}]
+set band_top [middle_band spine {bus_*} $band_bottom]
+middle_band branch {cfg_req_* cfg_rsp_* traffic_enable} [expr {$band_top + $branch_band_gap}]
+
+# Drop each partition input of the shared buses through a buffer above its pin
+# The buffers of one bit stand in the same row over every partition copy, so the bit's trunk runs
+# at that height, and the bits take the rows of the strip below the notch in turn. Without them
+# every trunk would follow the pins along the partitions' edge.
+proc row_spans {y} {
+  set spans {}
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "NONE" && [microns [$box yMin]] < $y + 0.26 && [microns [$box yMax]] > $y + 0.01} {
+      lappend spans [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+  }
+  return $spans
+}
+
+proc free_x {spans x width} {
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $spans {
+      lassign $span low high
+      if {$x < $high - 1e-6 && $x + $width > $low + 1e-6} {
+        set x [snap_up $high 0.054]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
+# Insert a buffer before some load pins on a free site of a row, and keep it there
+proc planned_buffer {cell pins x row name} {
+  upvar #0 planned_rows rows
+  set y [expr {$::drop_bottom + $row * 0.27}]
+  set width [microns [[[ord::get_db] findMaster $cell] getWidth]]
+  if {![dict exists $rows $row]} {
+    dict set rows $row [row_spans $y]
+  }
+  set x [snap [expr {$x - $width / 2.0}] 0.054]
+  if {$y + 0.27 > $::column_bottom - $::macro_halo && $x < $::east_x + $::sram_width + $::macro_halo} {
+    set x [snap_up [expr {$::east_x + $::sram_width + $::macro_halo}] 0.054]
+  }
+  set x [free_x [dict get $rows $row] $x $width]
+  dict lappend rows $row [list $x [expr {$x + $width}]]
+  set core_row ""
+  foreach candidate [$::block getRows] {
+    if {abs([microns [lindex [$candidate getOrigin] 1]] - $y) < 1e-3} {
+      set core_row $candidate
+    }
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net]
+  set inst [$::block findInst [get_full_name $buffer]]
+  $inst setOrient [$core_row getOrient]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus FIRM
+  lappend ::planned_buffers $inst
+  return $inst
+}
+
+proc bus_drops {patterns row_count cell trunk_cell} {
+  set loads {}
+  set names {}
+  foreach partition $::partitions {
+    foreach iterm [$partition getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern $pin_name]} {
+          lappend loads [list $pin_name [$partition getName] [pin_x $iterm]]
+          lappend names $pin_name
+          break
+        }
+      }
+    }
+  }
+  set names [lsort -unique -dictionary $names]
+  set rank [dict create]
+  foreach name $names {
+    dict set rank $name [dict size $rank]
+  }
+  set drops [dict create]
+  foreach load [lsort -real -index 2 $loads] {
+    lassign $load pin_name partition_name x
+    set row [expr {[dict get $rank $pin_name] % $row_count}]
+    set inst [planned_buffer $cell [get_pins $partition_name/$pin_name] $x $row drop]
+    dict set drops $pin_name $partition_name [list $inst $row [microns [[$inst getBBox] xMin]]]
+  }
+
+  # Repeat each bit's trunk at the drops of the inner partitions toward the outer ones
+  # The shared register drives the inner drops and two repeaters, each about 170 um from the
+  # outer drop that it drives, which is the optimum spacing of strong buffers on M6 at SS.
+  set repeaters 0
+  if {$trunk_cell ne ""} {
+    set first [[lindex $::partitions 0] getName]
+    set second [[lindex $::partitions 1] getName]
+    set third [[lindex $::partitions end-1] getName]
+    set last [[lindex $::partitions end] getName]
+    dict for {pin_name copies} $drops {
+      if {[dict size $copies] != [llength $::partitions]} {
+        continue
+      }
+      foreach {outer inner side} [list $first $second west $last $third east] {
+        lassign [dict get $copies $outer] drop row
+        lassign [dict get $copies $inner] inner_drop inner_row inner_x
+        planned_buffer $trunk_cell [list [get_pins [$drop getName]/A]] $inner_x $row trunk_$side
+        incr repeaters
+      }
+    }
+  }
+  foreach inst $::planned_buffers {
+    $inst setDoNotTouch 1
+  }
+  puts [format "bus drops: %d drops and %d trunk repeaters for %d pins in %d rows from %.2f um" \
+    [llength $loads] $repeaters [llength $names] $row_count $::drop_bottom]
+}
+
+set drop_bottom [expr {$core_margin + [snap_up [expr {$partition_top + $macro_halo - $core_margin}] 0.27]}]
+set drop_rows [expr {int(floor(($inner_y - $macro_halo - $drop_bottom) / 0.27))}]
+set planned_rows [dict create]
+set planned_buffers {}
+bus_drops {bus_* cfg_req_* traffic_enable} $drop_rows $bus_drop_cell $bus_trunk_cell
 
 # Connect supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -299,10 +495,10 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch -offset $core_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Build the upper mesh over the whole die
@@ -329,7 +525,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -voltage_domains Core -macro -cells $sram_master -orient $macro_orients \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.24 -pitch 1.44 -offset 0.36
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.384 -pitch 1.344 -offset 0.3
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.384 -pitch $sram_strap_pitch -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
@@ -392,3 +588,14 @@ set handle [open [file join $build_dir bumps.toml] w]
 puts $handle "\[power\]"
 puts $handle [join $sources \n]
 close $handle
+
+# Keep the aligned bus on M6 and M7
+# The bus leaves the SRAM channel eastward over the east column, where M6 is the only way across
+# apart from the gaps between the SRAMs, and the spine registers take it on those layers too.
+set aligned_nets {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ *DFF*" u_spine.*] -filter "name == D"] {
+  lappend aligned_nets [get_full_name [get_nets -of_objects $pin]]
+}
+set aligned_nets [lsort -unique $aligned_nets]
+keep_nets_on_layers $aligned_nets $aligned_bus_layers
+puts "aligned bus: [llength $aligned_nets] nets on $aligned_bus_layers"

@@ -9,7 +9,7 @@ set fast_corner FF
 # The top reads each partition as a hardened block, with the partition's own view at each corner.
 set partition_master mrg_partition
 set hardened_blocks [list $partition_master]
-set partition_abstract_dir [file normalize [file join [file dirname [info script]] .. .. build mrg_partition abstract]]
+set partition_abstract_dir [file join build $partition_master abstract]
 set macro_lef(mrg_partition) [file join $partition_abstract_dir mrg_partition.lef]
 set macro_liberty(mrg_partition) [file join $partition_abstract_dir mrg_partition_ss.lib]
 foreach corner {SS TT FF} {
@@ -29,16 +29,34 @@ set notch_keepout 10.0
 # Delay-line SRAMs
 set sram_master fakeregfile_32x46
 set sram_count 12
-set sram_west_strip 10.0
+# The columns stand one grid step east of the strip's first grid point, so that the pin edge of each
+# column falls at the start of a global routing cell, not inside one that the SRAM mostly covers.
+set sram_west_strip 10.5
 set sram_channel 20.0
 set sram_north_gap 3.0
-set sram_south_gap 24.0
+# Nets that cross a column on M2 and M4 pass between its SRAMs. Starting the columns 16 um above the
+# partition row leaves about 3.5 um between neighbours.
+set sram_south_gap 16.0
 set macro_orients {R0 MY}
 set macro_halo 2.0
 set level_macros [list $sram_master $partition_master]
 
 # Middle registers of the row
-set middle_band_density 0.5
+# The spine registers stand 30 um above the partition row, clear of the strip under the notch that
+# the trunks to the partitions fill, and the configuration branch registers stand above them. Each
+# register keeps its sites clear of the core straps, whose via stacks take horizontal tracks.
+set middle_band_density 0.35
+set spine_band_lift 30.0
+set branch_band_gap 0.27
+set strap_clearance 0.3
+
+# Bus plan
+# Each partition input of the shared buses is driven by a drop buffer above its pin, in a row of its
+# own bit, and each bit's trunk is repeated at the inner partitions toward the outer ones (about
+# 170 um, the optimum spacing of strong buffers on M6 at SS). The aligned bus keeps to M6 and M7.
+set bus_drop_cell BUFx2_ASAP7_75t_R
+set bus_trunk_cell BUFx6f_ASAP7_75t_R
+set aligned_bus_layers M6-M7
 
 # Layers
 # M8 and M9 carry only the supply mesh.
@@ -61,6 +79,13 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Power grid
+# The core's M5 straps carry only the top's own cells, so they repeat at 10.8 um, and the SRAM grid's
+# M6 straps at 2.688 um. Both leave tracks for the buses that the denser straps took, and the static
+# drop stays under 2% at the delay-line SRAMs.
+set core_strap_pitch 10.8
+set core_strap_offset 0.3
+set core_strap_pair 0.312
+set sram_strap_pitch 2.688
 # Bumps sit 50 um apart on each rail, with pads of 16 um. The M8 and M9 straps are as wide as the
 # layers allow, and the finishing stage feeds its drop estimate at each point under a pad over a
 # square of the strap width.
@@ -94,7 +119,10 @@ set scan_enable_delay_cell BUFx2_ASAP7_75t_R
 # Placement
 # The setup target after placement is 5% of the 943 ps period, in ps. Utilization is read over
 # the rows, because the partitions and SRAMs cover most of the notched core.
-set place_density 0.60
+set place_density 0.35
+# Before the tree is built, setup is timed with the 28 ps of uncertainty and 50 ps for the skew and
+# latency spread that the tree adds to the worst paths (ports and the decoder's registers).
+set place_setup_uncertainty 78
 set place_setup_target -47
 set place_repair_setup 1
 set utilization_over_rows 1

@@ -7,6 +7,7 @@ source [file join $flow_root flow lib scan.tcl]
 read_views $slow_corner
 read_netlist
 read_mode_constraints $main_mode
+keep_repairs_to_limits
 
 # Build the floorplan, ports, taps and power grid
 # Layer limits need the tracks, so the technology set-up follows the floorplan.

@@ -8,6 +8,11 @@ read_views $slow_corner
 read_stage floorplan
 apply_tech
 read_mode_constraints $main_mode
+
+# Allow for the skew of the tree to come where the level gives a setup uncertainty before it
+if {[info exists place_setup_uncertainty]} {
+  set_clock_uncertainty -setup $place_setup_uncertainty [all_clocks]
+}
 check_macros
 check_supplies
 
@@ -65,8 +70,15 @@ if {[info exists place_repair_setup] && $place_repair_setup} {
   repair_timing -setup
 }
 
-# Legalize
+# Legalize, and repair once more where the level repairs setup
+# Legalizing moves some of the repair buffers far from where repair put them.
 detailed_placement
+if {[info exists place_repair_setup] && $place_repair_setup} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup
+  detailed_placement
+}
 if {[catch {check_placement -verbose} message]} {
   stage_fail "placement is not legal: $message"
 }
