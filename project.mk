@@ -21,6 +21,25 @@ trace-check: ## run bench runs four-state and check their traces against the mod
 	  python3 scripts/check_reset_x.py $$trace || exit 1; \
 	done
 
+# Clock gating of both levels, four-state
+# The bench runs inside a wrapper that watches every gated clock of the top and of the four partitions, and
+# fails when one pulses at an edge where its group has nothing to load and its level is not in reset.
+GATING_RUNS := reset:8 templates:4 fill_enable:12
+.PHONY: gating-check
+gating-check: ## run bench runs inside the clock gating checks of every gated clock
+	@mkdir -p build/sim
+	@python3 scripts/bench_files.py designs/mrg_top.json > build/sim/gating.f
+	@echo tb/mrg_gating_tb.sv >> build/sim/gating.f
+	@for run in $(GATING_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=build/sim/gating_$$test.log; \
+	  echo "gating-check: $$test, seed $$seed, log in $$log"; \
+	  $(SIM_RUN) -f build/sim/gating.f --top mrg_gating_tb +test=$$test +seed=$$seed > $$log 2>&1 \
+	    || { tail -n 5 $$log; exit 1; }; \
+	  grep -x 'BENCH PASS' $$log > /dev/null || { grep -E '^(BENCH|CHECK|MISMATCH)' $$log | tail -n 5; exit 1; }; \
+	  grep '^gating:' $$log; \
+	  grep -x 'GATING PASS' $$log > /dev/null || { grep '^GATING' $$log | tail -n 10; exit 1; }; \
+	done
+
 # Flat timing of the top with every partition copy, one session a corner and mode
 FLAT_CORNERS ?= SS FF
 flat-timing: ## time the top and its partitions flat at SS and FF in every mode, logs in build/mrg_top
@@ -56,12 +75,13 @@ update-handoff: handoff ## copy the LEF and Liberty of every level from build/ha
 	@ls -l handoff/*
 
 # Whole sign-off of both levels from the committed files
+# Both levels are built and their views collected first, since sign-off holds the committed abstracts
+# equal to the rebuilt ones, and the partition is signed off first, because the top takes its verdict.
+SIGNOFF_FLAGS ?=
 signoff: ## build both levels to GDS and run the whole sign-off and the project's own checks on each
-	$(MAKE) finish LEVEL=mrg_partition
-	$(MAKE) abstract LEVEL=mrg_partition ABSTRACT_STAGE=final
-	signoff run signoff/mrg_partition.toml -j $(THREADS)
 	$(MAKE) handoff
-	signoff run signoff/mrg_top.toml -j $(THREADS)
+	signoff run signoff/mrg_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/mrg_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) scan-shift LEVEL=mrg_partition
 	$(MAKE) scan-shift LEVEL=mrg_top
 	$(MAKE) measure LEVEL=mrg_partition

@@ -8,6 +8,15 @@ synth = "build/mrg_partition/synth.v"
 def = "build/mrg_partition/final.def"
 gds = "build/mrg_partition/final.gds"
 
+# Hand-off abstracts, committed by make update-handoff and rebuilt by make handoff
+[[rebuilt]]
+committed = "handoff/mrg_partition/mrg_partition.lef"
+built = "build/handoff/mrg_partition/mrg_partition.lef"
+
+[[rebuilt]]
+committed = "handoff/mrg_partition/mrg_partition_*.lib"
+built = "build/handoff/mrg_partition/mrg_partition_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mrg_partition.func.sdc"]
