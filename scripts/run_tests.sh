@@ -56,6 +56,7 @@ step flow-library make -s check-flow-library
 step partition-function signoff_only signoff/mrg_partition.toml lock,design,bench,coverage,mutants build/ci/partition-function
 step top-function signoff_only signoff/mrg_top.toml lock,design,bench,coverage,mutants build/ci/top-function
 step model-trace make -s THREADS=$threads trace-check
+step gating-check make -s gating-check
 step partition-place make -s THREADS=$threads place LEVEL=mrg_partition
 step partition-equiv make -s THREADS=$threads equiv LEVEL=mrg_partition
 step partition-floorplan-check make -s check-floorplan LEVEL=mrg_partition

@@ -806,6 +806,7 @@ module mrg_tb;
   task automatic run_reset();
     int delays [CLUSTERS];
     int length;
+    longint released;
     phase("reset: traffic with reads waiting");
     foreach (delays[c]) delays[c] = 1 + rng.below(12);
     set_delays(delays);
@@ -840,6 +841,51 @@ module mrg_tb;
     phase("reset: templates kept their words through reset");
     $display("template words checked through the words: %0d", model.templates_seen());
     if (model.templates_seen() < 200) model.fail("too few template words seen after reset");
+
+    // Shortest reset in mid-traffic
+    // A partition register that only follows the bus valids or the traffic enable (lane_error,
+    // traffic_enabled) cannot be seen to miss its reset from the top's ports. The top clears those inputs
+    // two edges before the partition's own reset acts, so such a register takes 0 from them anyway.
+    phase("reset: REFUSED, counters and a waiting response built up in mid-traffic");
+    begin
+      logic [63:0] values [$];
+      values.push_back(rng.next());
+      write_templates(2, ENTRIES, values);
+    end
+    ready_percent = 0;
+    read_everything();
+    cycles(40);
+    while (host_queue.size() > (cfg_in_valid && !host_taken ? 1 : 0)) void'(host_queue.pop_back());
+    if (cfg_out_valid !== 1'b1 || !cfg_in_valid || word_valid_bits() == '0)
+      model.flag("reset: no waiting response, waiting word or word sent before the short reset");
+
+    phase("reset: rst_n low for the shortest 8 cycles, outputs at their reset values after it");
+    apply_reset(8);
+    released = cycle;
+
+    // Check the values after edges r to r + 2, because a word may be taken at edge r + 4 at the earliest
+    // The specification gives scan_out no value outside scan shift, so only unknown bits are flagged.
+    for (int n = 0; n < 3; n++) begin
+      tick();
+      if (word_valid_bits() !== '0)
+        model.flag($sformatf("cycle %0d: word valid bits %b after reset", released + n, word_valid_bits()));
+      if (cfg_out_valid !== 1'b0)
+        model.flag($sformatf("cycle %0d: cfg_out_valid %b after reset", released + n, cfg_out_valid));
+      if (cfg_in_ready !== 1'b0)
+        model.flag($sformatf("cycle %0d: cfg_in_ready %b, %0d edges after rst_n was first sampled high", released + n,
+                             cfg_in_ready, n));
+      if ($isunknown(scan_out)) model.flag($sformatf("cycle %0d: scan_out %b after reset", released + n, scan_out));
+    end
+
+    phase("reset: every register reads its reset value");
+    ready_percent = 100;
+    read_everything();
+    collect();
+    set_delays(delays);
+    for (int p = 0; p < PARTITIONS; p++) configure_lanes(p, LANE_SPAN, 16);
+    set_traffic(1);
+    flush();
+    cycles(60);
 
     length = 8;
     phase("reset: a second reset, with a write waiting in the first cycle");

@@ -116,14 +116,16 @@ steps they run. Every command that names those four tools is in `tools/`.
 | `make scan-shift`, `make flat-timing`, `make sram-hold` | scan shift simulation, flat timing, SRAM input hold |
 | `make correlate-slack`, `make stage-margins` | estimated against extracted slack, and stage margins |
 | `make trace-check` | runs bench runs four-state and replays them through the reference model |
+| `make gating-check` | runs bench runs inside checks that no gated clock pulses while its group has nothing to load |
 | `signoff run signoff/mrg_partition.toml` | the project's sign-off, one level at a time, partition first |
 
 The test command is `make test`, which `.ci/run` calls on an empty build
 folder. It runs the sign-off command's function checks (lock, design, bench,
 coverage and mutants) on both levels, the bench traces against the Python
-model, the placement of the partition with its equivalence proof, floorplan
-check and scan shift simulation, each seen failing once on a damaged input,
-and the early sign-off checks of both levels. It ends with a line
+model, the clock gating checks, the placement of the partition with its
+equivalence proof, floorplan check and scan shift simulation, each seen
+failing once on a damaged input, and the early sign-off checks of both
+levels. It ends with a line
 `ci: N passed, N failed`, and took about 20 minutes here on commit `bdda28e` (16 passed, 0 failed).
 
 Stages are redone when the content of their inputs changes. Results go to
