@@ -78,10 +78,11 @@ update-handoff: handoff ## copy the LEF and Liberty of every level from build/ha
 # Both levels are built and their views collected first, since sign-off holds the committed abstracts
 # equal to the rebuilt ones, and the partition is signed off first, because the top takes its verdict.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 signoff: ## build both levels to GDS and run the whole sign-off and the project's own checks on each
 	$(MAKE) handoff
-	signoff run signoff/mrg_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/mrg_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/mrg_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/mrg_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) scan-shift LEVEL=mrg_partition
 	$(MAKE) scan-shift LEVEL=mrg_top
 	$(MAKE) measure LEVEL=mrg_partition
