@@ -418,10 +418,10 @@ The delay lines and the decoder are in the west, above partition 0. The 12
 delay-line SRAMs stand in two columns of six whose M4 pin edges face each
 other across a channel. The channel holds the port, bypass and aligned
 registers, so each cluster's path from its pin to its aligned register stays
-short. The spine leaves the channel eastward above the partition row and
-reaches the spine register at the middle of the row, which drives every
-partition's north-edge bus pins. At the east end the spine runs in the 31 um
-between the partition row and the notch.
+short. The spine leaves the channel eastward and reaches the spine registers
+30 um above the middle of the row, which drive every partition's north-edge
+bus pins through the bus plan below. At the east end the spine runs in the
+27 um between the partition row and the notch.
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +436,76 @@ between the partition row and the notch.
      - ``clk``, ``rst_n``, ``scan_*``
    * - Notch edges and east
      - None
+
+Bus plan
+~~~~~~~~
+
+The top's long buses are placed by its floorplan, and the repairs of the later stages only mend
+what is left. Each partition input of the shared buses has a drop buffer (``BUFx2``) above its pin.
+The drops of one bit stand in one row of the strip between the partition row and the notch, and the
+bits take the strip's rows in turn, so that each bit's trunk runs at its own height. The spine and
+branch registers stand on sites of their own 30 um above the middle of the row, clear of the core
+straps, and each drives the drops of the two inner partitions and two trunk repeaters
+(``BUFx6f``) beside them, which drive the drops of the outer partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - From, to
+     - Length
+     - Layers
+     - Repeaters
+   * - Aligned, 552 bits
+     - aligned registers in the SRAM channel (x about 20 to 40 um) to the spine registers (x 298 to
+       382 um, y 115 to 123 um)
+     - about 260 to 360 um
+     - M6 and M7 (held from global through detailed routing)
+     - placed by repair
+   * - Spine, 552 bits, and branch requests, 78 bits
+     - spine and branch registers to the drops of all four partitions
+     - about 500 um from the outer drop of partition 0 to that of partition 3
+     - M2 to M7, trunks at the bit's row (y 86.7 to 109 um)
+     - trunk repeaters at the inner partitions' drops, 166 um from the outer drops
+   * - Partition drops, 630 pins a partition
+     - drop buffer to the partition pin
+     - 2 to 25 um
+     - M5 and M7 down to the pin
+     - none
+   * - Branch responses, 65 bits from each partition
+     - partition ``cfg_rsp_*`` pins to the branch registers
+     - about 80 to 250 um
+     - M2 to M7
+     - placed by repair
+
+The repeater spacing comes from the fitted wire table and the SS Liberty
+(``scripts/repeater_spacing.py``): the spacing that gives the least delay per length is
+:math:`L = \sqrt{2 (d_0 + R_b C_{in}) / (r c)}`, where :math:`d_0`, :math:`R_b` and
+:math:`C_{in}` are the buffer's intrinsic delay, drive resistance and input capacitance.
+
+.. list-table:: Optimum repeater spacing at SS
+   :header-rows: 1
+
+   * - Layer
+     - ``BUFx4f`` (RVT)
+     - ``BUFx6f`` (LVT)
+     - ``BUFx12f`` (LVT)
+   * - M4
+     - 114 um, 78 ps per 100 um
+     - 98 um, 59 ps per 100 um
+     - 99 um, 54 ps per 100 um
+   * - M6
+     - 168 um, 57 ps per 100 um
+     - 145 um, 41 ps per 100 um
+     - 147 um, 37 ps per 100 um
+
+The trunk repeaters stand about 166 um from the outer drops, near the M6 optimum. The strip under
+the notch is 27 um tall and holds 84 rows of drops. Its horizontal tracks (M2, M4 and M6 together,
+less the quarter that global routing keeps back) number about 1,180 against about 700 nets that
+cross it toward partition 3. The core's M5 straps repeat every 10.8 um and the SRAM grid's M6
+straps every 2.688 um, so that their via stacks and straps leave tracks for the buses. The SRAM
+columns start 16 um above the partition row, which leaves about 3.5 um between neighbouring SRAMs
+for the nets that cross a column on M2 and M4.
 
 Power
 -----

@@ -1,6 +1,6 @@
 # Physical stages
 
-.PHONY: floorplan place cts grt route finish abstract image routed-image clock-report check-floorplan
+.PHONY: floorplan place cts grt route finish abstract image routed-image congestion-image clock-report check-floorplan
 
 PNR_LIBRARY := flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/tech.tcl $(LIBRARY_SETUP)
 # A level that holds hardened blocks is remade when their views change.
@@ -115,6 +115,15 @@ $(ROUTED_IMAGE): $(BUILD)/final.def scripts/layout_image.tcl
 	@tail -n 1 $(BUILD)/routed_image.log
 
 routed-image: $(ROUTED_IMAGE) ## draw the routed layout of LEVEL into doc/images
+
+# Picture of the global routing's overflow over the placed cells
+CONGESTION_IMAGE := doc/images/$(LEVEL)_congestion.png
+$(CONGESTION_IMAGE): $(BUILD)/grt.def scripts/congestion_image.py
+	@echo "image: $(LEVEL) congestion from $(BUILD)/grt.def"
+	@python3 scripts/congestion_image.py --def $(BUILD)/grt.def --congestion $(BUILD)/reports/grt.congestion.rpt \
+	  $(addprefix --lef ,$(shell tclsh scripts/level_views.tcl $(LEVEL) lef)) --out $@
+
+congestion-image: $(CONGESTION_IMAGE) ## draw LEVEL's cells and global-route overflow after global routing into doc/images
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/place.def $(BUILD)/scan_chains.txt ## hold the placed LEVEL to the floorplan and scan targets
