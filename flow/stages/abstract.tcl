@@ -46,6 +46,54 @@ write_timing_model -library_name ${level}_$name -cell_name $level \
 
 # Write the LEF once, from the slow corner's session
 if {$view_corner eq $slow_corner} {
-  write_abstract_lef -bloat_occupied_layers [file join $abstract_dir $level.lef]
+  set lef [file join $abstract_dir $level.lef]
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Cut the obstructions to a die that is not a rectangle
+  # The writer covers the die's bounding box on every layer, which would also block a notch that is
+  # kept for a neighbour. Each box is replaced by the die's rows of rectangles, one per band of y.
+  set block [design_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set points [[$block getDieAreaPolygon] getPoints]
+  if {[llength $points] > 4} {
+    set ys [lsort -integer -unique [lmap point $points {lindex $point 1}]]
+    set rects {}
+    foreach low [lrange $ys 0 end-1] high [lrange $ys 1 end] {
+      set middle [expr {($low + $high) / 2.0}]
+      set crossings {}
+      foreach start $points end [concat [lrange $points 1 end] [list [lindex $points 0]]] {
+        lassign $start x1 y1
+        lassign $end x2 y2
+        if {$x1 == $x2 && $middle > min($y1, $y2) && $middle < max($y1, $y2)} {
+          lappend crossings $x1
+        }
+      }
+      foreach {left right} [lsort -integer $crossings] {
+        lappend rects [format "RECT  %g %g %g %g ;" [expr {$left / double($dbu)}] [expr {$low / double($dbu)}] \
+          [expr {$right / double($dbu)}] [expr {$high / double($dbu)}]]
+      }
+    }
+    set box [$block getDieArea]
+    set full [format "RECT  %g %g %g %g ;" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    set text [file_text $lef]
+    set cut 0
+    set lines {}
+    foreach line [split $text \n] {
+      if {[string trim $line] eq $full} {
+        regexp {^\s*} $line indent
+        foreach rect $rects {
+          lappend lines "$indent$rect"
+        }
+        incr cut
+      } else {
+        lappend lines $line
+      }
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $lines \n]
+    close $handle
+    stage_note "cut $cut obstructions to [llength $rects] rectangles of the die"
+  }
 }
 stage_note "wrote the $view_corner abstract of $abstract_stage"
