@@ -28,9 +28,17 @@ block flat.
    * - Netlist
      - Final Verilog netlist of each level, with scan
    * - SPEF
-     - Extracted parasitics of each level
+     - Extracted parasitics of each level, one file for each corner
    * - SDC
-     - Constraints of the top in ``func`` and in ``shift``
+     - Constraints of each level in ``func`` and in ``shift``
+   * - Scan chains
+     - Order of the flops in every chain of each level
+
+The LEF and Liberty views of both levels are also committed in ``handoff/``,
+and sign-off proves them equal to the ones that ``make handoff`` rebuilds.
+The kit's extraction rules describe one interconnect corner, so the three
+SPEF files of a level hold the same parasitics, and the corners differ in
+their cell views only.
 
 The Liberty views are written one corner at a time from constraints without
 ``set_driving_cell``. Their arcs therefore include no driver, and your own
@@ -42,12 +50,37 @@ Clock and reset
 
 ``clk`` is the only clock. Drive it at 943 ps in functional mode and at 10 ns
 in scan shift. The block's clock tree is balanced inside, and the Liberty view
-gives its insertion delay.
+gives its insertion delay. On the extracted layout of run p16 the tree reaches
+the top's own registers after these delays from the ``clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top's registers, mean (range)
+     - Skew
+     - Inside a partition, from its ``clk`` pin
+   * - SS
+     - 541 ps (527 to 553 ps)
+     - 26 ps
+     - 292 ps (283 to 302 ps)
+   * - FF
+     - 316 ps (307 to 324 ps)
+     - 17 ps
+     - 156 ps (148 to 165 ps)
+
+The tree gives each partition's ``clk`` pin the latency that the partition's
+own view asks for, so the partitions' registers are balanced with the top's.
+The delay-line SRAMs are clocked about 170 ps ahead of the registers at SS,
+which covers their hold without buffers on their inputs.
 
 ``rst_n`` is active low and may be driven asynchronously, because it is
-synchronized inside. Keep ``clk`` running while ``rst_n`` is low, since every
-register reset inside is synchronous, and hold ``rst_n`` low for at least 8
-cycles. A reset always covers the whole block.
+synchronized inside by two flops that stay off the scan chains. Keep ``clk``
+running while ``rst_n`` is low, since every register reset inside is
+synchronous, and hold ``rst_n`` low for at least 8 cycles. A reset always
+covers the whole block. The top clears the bus valids and the traffic enable
+two edges before a partition leaves reset, and from the first edge after
+reset the word valids, ``cfg_out_valid`` and ``cfg_in_ready`` are 0.
 
 Port budgets
 ------------
@@ -78,37 +111,119 @@ In ``shift`` every port has 30% of the 10 ns period.
 Outline, pins and power
 -----------------------
 
-The block is a 3:1 rectangle of about 690 by 230 um with a notch at its
-northeast corner, one third of its width by half its height. The notch is
-left for the packet-buffer neighbour and holds no cell, pin, wire or strap of
-the block.
+The block is 675.216 by 225.180 um, a 3:1 rectangle less a notch of 225.072
+by 112.590 um at its northeast corner. The notch is left for the
+packet-buffer neighbour and holds no cell, pin, wire or strap of the block on
+any layer. The abstract LEF obstructs only the block's own two rectangles on
+every layer, so the notch is free for the neighbour's cells and wires.
+
+The pins lie on these edges and layers, as read from the committed abstract
+(``scripts/pin_table.py handoff/mrg_top/mrg_top.lef`` writes this table):
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-   * - West, above the partition row
-     - ``reply_*``, ``cfg_*``
+     - Layers (pins)
+     - From, to along the edge (um)
+   * - West
+     - ``cfg_in_data``
+     - M4 (39), M6 (25)
+     - 87.9 to 99.4
+   * - West
+     - ``cfg_in_ready``
+     - M6 (1)
+     - 98.2 to 98.2
+   * - West
+     - ``cfg_in_valid``
+     - M4 (1)
+     - 98.2 to 98.2
+   * - West
+     - ``cfg_out_data``
+     - M4 (39), M6 (25)
+     - 86.5 to 135.3
+   * - West
+     - ``cfg_out_ready``
+     - M4 (1)
+     - 93.5 to 93.5
+   * - West
+     - ``cfg_out_valid``
+     - M6 (1)
+     - 93.3 to 93.3
+   * - West
+     - ``reply_data``
+     - M4 (206), M6 (154)
+     - 106.9 to 211.3
+   * - West
+     - ``reply_hit``
+     - M4 (9), M6 (3)
+     - 112.4 to 213.1
+   * - West
+     - ``reply_ptr``
+     - M4 (48), M6 (48)
+     - 110.9 to 212.7
+   * - West
+     - ``reply_tag``
+     - M4 (43), M6 (29)
+     - 112.1 to 213.0
+   * - West
+     - ``reply_valid``
+     - M4 (7), M6 (5)
+     - 112.9 to 213.2
+   * - North
+     - ``clk``
+     - M5 (1)
+     - 225.1 to 225.1
+   * - North
+     - ``rst_n``
+     - M5 (1)
+     - 222.3 to 222.3
+   * - North
+     - ``scan_en``
+     - M5 (1)
+     - 48.4 to 48.4
+   * - North
+     - ``scan_in``
+     - M5 (38)
+     - 1.2 to 440.1
+   * - North
+     - ``scan_out``
+     - M5 (38)
+     - 31.0 to 440.0
    * - South
      - ``insn_word``
-   * - North, west of the notch
-     - ``clk``, ``rst_n``, ``scan_*``
-   * - Notch edges and east
-     - None
+     - M5 (3072)
+     - 27.5 to 649.1
+
+Positions run from the southwest corner along each edge. No pin lies on the
+notch edges or the east edge.
 
 The replies come from the far side of the pipeline and enter on the west,
 while the instruction words leave on the south edge toward the adjacent
-processors. The block's M8 and M9 meshes are fed at bumps on M9, spaced
-50 um apart for each rail with 16 um pads, and the block routes no signal
-above M7. The block draws about 196 mW on its workload at TT.
+processors. The block routes no signal above M7.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M9, the block's straps of 2 um, a pair every
+6.25 um over the whole block outside the notch. The chip's mesh reaches them
+at bumps on M9, spaced 50 um apart for each rail, each with a 16 um pad over
+the two or three straps of its net below it, the ground bumps half a pitch
+north of the power bumps. ``signoff/mrg_top.toml`` lists every feed point.
+The 3% static drop of the requirements is shared out as 1% inside a partition
+and 2% in the top, from the bumps down, so the chip must hold the bumps at
+its supply voltage. The block draws about 196 mW on its workload at TT.
 
 Scan
 ----
 
 The block has 38 scan chains of at most 500 flops each, on ``scan_in[37:0]``
-and ``scan_out[37:0]``. Chains 0 to 5 are the top's own, and chains 6 + 8p to
-13 + 8p belong to partition p. The scan flops shift through their ``QN``
+and ``scan_out[37:0]``. Chains 0 to 5 are the top's own, of 484 or 485 flops,
+and chains 6 + 8p to 13 + 8p belong to partition p, of 451 or 452 flops. The
+order of the flops in each chain is in the hand-off as
+``LEVEL_scan_chains.txt``, stitched by location from ``scan_in`` to
+``scan_out``. The reset synchronizer is on no chain. The scan flops shift through their ``QN``
 output, so a bit is inverted once for every flop that it passes, and your
 patterns must follow that inversion along each chain. Hold ``scan_en`` at 0 in
 functional mode and at 1 during shift, and shift at 10 ns.
@@ -149,3 +264,14 @@ What must be avoided
   the block's state.
 * Stopping ``clk`` while ``rst_n`` is low leaves the block unreset, because
   every reset inside is synchronous.
+
+Known limits of this release
+----------------------------
+
+* Global routing of the top ends with 2 tracks over on 2 gcell edges in the
+  spine register band, and of the partition with 1. The detailed router
+  clears them and sign-off's routing check passes.
+* The SRAM views are typical only and stand in at every corner, so every
+  figure that rests on them is an estimate.
+* A slot's lone reply from a misaligned reference cluster under sparse traffic
+  is still sent, with the tag errors counted on the aligned lanes.

@@ -53,11 +53,12 @@ def main():
             copy_view(need(os.path.join(build, "abstract", name)), os.path.join(out, name), level,
                       f"{corner.upper()} timing view")
 
-        # Layout, netlist and constraints
+        # Layout, netlist, constraints and scan chain order
         shutil.copy(need(os.path.join(build, "final.gds")), os.path.join(out, f"{level}.gds"))
         shutil.copy(need(os.path.join(build, "final.v")), os.path.join(out, f"{level}.v"))
         for mode in MODES:
             shutil.copy(need(os.path.join("constraints", f"{level}.{mode}.sdc")), out)
+        shutil.copy(need(os.path.join(build, "scan_chains.txt")), os.path.join(out, f"{level}_scan_chains.txt"))
 
         # Parasitics of each corner
         # The kit's extraction rules describe one interconnect corner, so every corner gets the same
