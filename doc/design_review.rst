@@ -218,3 +218,43 @@ stood; where that run failed, the design was changed at the cause.
      - Each cluster has one vote: a lane that repeats a lower-numbered lane's
        cluster does not vote, and the tie goes to the reference cluster.
      - ``+test=repeat_lanes``
+
+Changes since the second review
+-------------------------------
+
+The top's floorplan changed in the closure of its long buses, and the change
+was read against the requirements and the plan once it routed. The reading
+found one fault in the hand-off, which was fixed, and one consequence that
+the checks listed below now cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - The spine and branch registers now stand 30 um above the middle of the
+       partition row, and every partition input of the shared buses is
+       driven by a drop buffer above its pin, repeated at the inner
+       partitions. Each bus bit reaches the partitions one or two buffers
+       later than in the plan, and the drops may not be resized, so a bit
+       that misses setup can only be mended at its register or trunk. The
+       partitions' input budgets (450 ps late, 25 ps early) still hold.
+     - low
+     - None needed. The spine still leaves its registers in the cycle that
+       the plan gives, with no latency added.
+     - Sign-off's slack check of the top, ``make flat-timing``,
+       ``make correlate-slack``
+   * - DR-21
+     - The top's abstract LEF obstructed its whole bounding box on every
+       layer, notch included, so the packet-buffer neighbour could not be
+       placed or routed in the notch that the plan keeps for it.
+     - high
+     - The abstract stage cuts each obstruction to the die's own rectangles
+       when the die is not a rectangle.
+     - The committed abstract in ``handoff/``, which sign-off's rebuilt check
+       holds equal to the rebuilt one
