@@ -1,6 +1,7 @@
 """GDS of a routed level from its DEF and the cells' layouts."""
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -24,7 +25,12 @@ def main():
                 {"lef": args.lef, "gds": args.gds, "empty": args.allow_empty}[kind].append(value)
 
     # Read the DEF with every LEF given by full path
-    # The platform's technology names its LEF relative to the DEF's folder, which would lose the vias.
+    # The platform's technology names its LEF relative to the DEF's folder, which would lose the vias,
+    # and a macro whose LEF is not found becomes an empty dummy with only a warning.
+    args.lef = [os.path.abspath(path) for path in args.lef]
+    missing_lef = [path for path in args.lef if not os.path.isfile(path)]
+    if missing_lef:
+        sys.exit(f"merge: LEF not found: {', '.join(missing_lef)}")
     technology = db.Technology()
     technology.load(args.lyt)
     options = technology.load_layout_options

@@ -47,8 +47,9 @@ foreach inst [[design_block] getInsts] {
     lappend block_masters [[$inst getMaster] getName]
   }
 }
+# Write absolute paths, because the merge reads the LEF files from the DEF's folder
 foreach macro [lsort -unique $block_masters] {
-  puts $handle "lef $macro_lef($macro)"
+  puts $handle "lef [file normalize $macro_lef($macro)]"
   if {[info exists macro_gds($macro)]} {
     puts $handle "gds $macro_gds($macro)"
   } elseif {[file exists $platform_dir/gds/$macro.gds]} {
