@@ -51,6 +51,17 @@ def main():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
             cell.ghost_cell = True
+    # Rename the DEF's vias that a block's GDS also names
+    # The router names a via by its layers and cuts, not its enclosures, so a block can hold a
+    # different via of the same name, which the block's GDS must keep.
+    for path in args.gds:
+        names = db.Layout()
+        names.read(path)
+        for cell in names.each_cell():
+            ours = layout.cell(cell.name)
+            if ours is not None and ours.name.startswith("VIA_") and not ours.ghost_cell:
+                layout.rename_cell(ours.cell_index(), f"{args.top}_{ours.name}")
+                print(f"merge: renamed the top's {cell.name}, which {os.path.basename(path)} also draws")
     gds_options = db.LoadLayoutOptions()
     gds_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in args.gds:
