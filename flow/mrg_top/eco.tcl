@@ -1,4 +1,48 @@
 # Top ECO
 
-# The top has no ECO. A change asked for once the design is frozen is written here as edits on
-# the routed database, which the finishing stage applies before fill.
+# Mend slew on the extracted routes
+# Sign-off found 392 ps of slew at SS, against the 320 ps limit, at the loads of one aligned-bus net
+# of 198 um driven by a BUFx3, where the flow's own timing of the same parasitics reads 205 ps: its
+# wire slew is the more pessimistic for long resistive nets. Slew is repaired once more on the
+# extracted parasitics with 40% of each limit kept in hand. Unchanged cells are locked, so that only
+# new and resized cells are placed, and only their nets are routed again.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+set masters [dict create]
+foreach inst [[design_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin 40
+
+set touched [dict create]
+set locked {}
+foreach inst [[design_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -guide_file [file join $build_dir eco.guide]
+stage_note "slew repair touched [dict size $touched] nets"
+detailed_route -output_drc [file join $report_dir eco.drc.rpt] -verbose 1
+stage_note "wiring faults after the ECO: [check_wiring]"
