@@ -15,3 +15,4 @@ p11,1002360,mrg_top,route,SS,func,10.2,0,6.6,,0,,,,runs/p11-new-rtl-signoff.rst
 p12,fc3c798,mrg_top,route,SS,func,29.0,0,6.2,,,,,,runs/p12-top-rc-fit.rst
 p13,a6b7885,mrg_top,route,SS,func,11.3,0,6.2,,,,,,runs/p13-top-estimate-by-rules.rst
 p14,34c8696,mrg_top,signoff,SS,func,28.0,0,4.9,676,0,37744,126704,,runs/p14-top-signoff.rst
+p15,720c538,mrg_top,route,SS,func,48.3,0,6.5,2,0,24663,126704,,runs/p15-top-bus-plan.rst

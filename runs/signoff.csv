@@ -15,16 +15,16 @@ mrg_partition,timed_endpoints,20561
 mrg_partition,wire_length_um,175907
 mrg_top,bench_latency_cycles,8
 mrg_top,bench_words_per_cycle,16
-mrg_top,cell_area_um2,4281.34
+mrg_top,cell_area_um2,3256.49
 mrg_top,core_area_um2,150105
 mrg_top,die_area_um2,152045
 mrg_top,excepted_endpoints,4
 mrg_top,exceptions,5
-mrg_top,hold_slack_ns,0.004891
+mrg_top,hold_slack_ns,0.005714
 mrg_top,max_delays_ns,10.943
 mrg_top,period_ns,0.943
-mrg_top,power_mw,196.191
-mrg_top,setup_slack_ns,0.028031
+mrg_top,power_mw,193.236
+mrg_top,setup_slack_ns,0.044725
 mrg_top,synth_cells,7445
 mrg_top,timed_endpoints,27576
-mrg_top,wire_length_um,878344
+mrg_top,wire_length_um,735543
