@@ -213,7 +213,7 @@ the two or three straps of its net below it, the ground bumps half a pitch
 north of the power bumps. ``signoff/mrg_top.toml`` lists every feed point.
 The 3% static drop of the requirements is shared out as 1% inside a partition
 and 2% in the top, from the bumps down, so the chip must hold the bumps at
-its supply voltage. The block draws about 196 mW on its workload at TT.
+its supply voltage. The block draws about 193.2 mW on its workload at TT.
 
 Scan
 ----

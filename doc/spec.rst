@@ -596,7 +596,7 @@ synthesized cells and taps come to less area than planned, so its core is
 smaller than the planned 160 by 80 um at the same 46% utilization, which it
 reaches at the floorplan (46.4%). The top's width follows from the built
 partition row. The figures are those of the RTL after the changes of DR-16
-to DR-19 (run p11 for the partition, p14 for the top).
+to DR-19 (run p16 for both levels).
 
 .. list-table::
    :header-rows: 1
@@ -747,13 +747,14 @@ Measured size
 
 The cell and flop counts below come from the synthesis of the full design at
 SS for 943 ps, before scan, buffering and the clock tree, at a
-``LANE_SPAN`` of 12, and from the routed layouts of runs p11 and p14. The partition
+``LANE_SPAN`` of 12, and from the routed layouts of run p16. The partition
 comes out well under the planned 23,000 cells even at the widest accepted
 span, so ``LANE_SPAN`` stays at 12. The top's own logic is likewise under
 its planned 12,000 cells before layout. Layout adds repair buffers for the
-fanout of 16 on every bus bit in the partition and for the 300 to 480 um
-buses of the top, about 25,000 of them, and the block as placed comes close
-to the planned 104,000 cells.
+fanout of 16 on every bus bit in the partition, and the top's bus plan adds
+3,780 drop and trunk buffers, with about 9,100 repair buffers on top of them
+(run p15). The block as placed comes to about 5% under the planned 104,000
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -771,10 +772,10 @@ to the planned 104,000 cells.
    * - ``mrg_top``, own logic
      - 12,000
      - 7,445
-     - 37,744
+     - 24,651
      - 2,908
    * - Whole block
      - 104,000
      - 64,933
-     - 111,408
+     - 98,315
      - 17,348

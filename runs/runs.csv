@@ -16,3 +16,5 @@ p12,fc3c798,mrg_top,route,SS,func,29.0,0,6.2,,,,,,runs/p12-top-rc-fit.rst
 p13,a6b7885,mrg_top,route,SS,func,11.3,0,6.2,,,,,,runs/p13-top-estimate-by-rules.rst
 p14,34c8696,mrg_top,signoff,SS,func,28.0,0,4.9,676,0,37744,126704,,runs/p14-top-signoff.rst
 p15,720c538,mrg_top,route,SS,func,48.3,0,6.5,2,0,24663,126704,,runs/p15-top-bus-plan.rst
+p16,e7e9bf3,mrg_partition,signoff,SS,func,51.7,0,7.0,1,0,18416,12519,49.8,runs/p16-release-signoff.rst
+p16,e3378d1,mrg_top,signoff,SS,func,44.7,0,5.7,2,0,24651,126704,,runs/p16-release-signoff.rst

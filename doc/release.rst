@@ -1,0 +1,95 @@
+Chiffchaff-MRG release 1.0
+==========================
+
+Release 1.0 of Chiffchaff-MRG is the commit tagged ``v1.0``. Its flow,
+layouts and committed views are those of commit ``e3378d1``, and the commits
+after it add documents and run records only. It delivers the top level ``mrg_top`` with its four ``mrg_partition`` copies as
+one hard block, built on ASAP7 for 1.06 GHz, and the flow library that builds
+it. The hand-off views are built by ``make handoff`` and described in the
+integration notes.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole sign-off, run p16
+     - Release bars (``--release``)
+   * - ``mrg_partition``
+     - SIGNOFF PASS, 30 checks passed, at ``e7e9bf3``
+     - SIGNOFF PASS, 31 checks passed, at ``50a7005`` on the same layout
+   * - ``mrg_top``
+     - the release run, at ``e3378d1``
+     - SIGNOFF PASS, 32 checks passed, its seven faults caught and the record within 2% of ``runs/signoff.csv``
+
+Both levels are judged in func and shift at SS, TT and FF on extracted
+parasitics, with every goal of the locked limits met, the outline goals
+included. The runs at ``e7e9bf3`` wrote ``runs/signoff.csv`` with
+``--record``, which the release runs then judge. The top's release run is its
+whole run on the final layout, after the slew ECO that its run at
+``e7e9bf3`` asked for. The project's own checks ran on the final layouts of
+both levels and passed: scan shift on all 38 chains, flat timing at SS and FF
+in both modes (setup +43.2 ps, hold +6.5 ps), SRAM input hold (54.3 ps at the
+top, 55.1 ps in the partition, no hold buffer), the measurements against every
+outline target, the floorplan and scan checks, the slack correlation (13.2 ps
+and 13.9 ps at the 90th percentile) and the stage margins.
+
+Clean clone
+-----------
+
+Each run below started from a fresh clone of the repository with an empty
+build folder, on this machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Commit
+     - Time
+     - Result
+   * - ``.ci/run`` (``make test``)
+     - ``50a7005``
+     - 18.6 min
+     - ``ci: 18 passed, 0 failed``
+   * - ``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record``
+     - ``bb1b5e1``
+     - stopped after 41 min
+     - partition SIGNOFF PASS; the top failed LVS, because the GDS merge
+       lost the partition's LEF and drew an empty dummy for each copy
+   * - the same
+     - ``50a7005``
+     - stopped after 33 min
+     - partition SIGNOFF PASS; the top failed LVS, because a via of the top
+       took the name of a different via that the partition draws
+   * - the same
+     - ``e7e9bf3``
+     - 76 min
+     - partition SIGNOFF PASS; the top failed only its slew limit at three
+       pins, mended by the ECO of ``c21ee33``
+   * - ``make handoff``, then ``signoff run signoff/mrg_top.toml --release``, in the same clone
+     - ``e3378d1``
+     - 2 min, then 61 min
+     - ``SIGNOFF PASS mrg_top: 32 passed; not applicable: frozen, antenna``
+
+The first two faults were in the GDS merge and were fixed in commits
+``50a7005`` and ``e7e9bf3``. The merge now stops on a missing LEF. A whole
+``make signoff`` from a fresh clone at the release commit was not run again
+after the ECO, for lack of time: the partition was unchanged by it, and the
+top was rebuilt from the same clone's stages, of which only the finishing
+stage and the views changed.
+
+Open items
+----------
+
+- Global routing ends with 2 tracks over on 2 gcell edges at the top and 1
+  track over on 1 edge at the partition, against none. The detailed router
+  clears them, and sign-off's routing check passes. Both are listed in
+  ``signoff/pending``.
+- The partition's two surviving reset mutants cannot be seen through the
+  top and were not proved equivalent (no answer within about 1,400 s).
+  The top's three surviving clock-gate mutants are caught by the project's
+  own gating check, which the sign-off bench cannot hold.
+- The SRAM views are typical only, so every figure that rests on them is an
+  estimate.
