@@ -460,7 +460,8 @@ straps, and each drives the drops of the two inner partitions and two trunk repe
      - aligned registers in the SRAM channel (x about 20 to 40 um) to the spine registers (x 298 to
        382 um, y 115 to 123 um)
      - about 260 to 360 um
-     - M6 and M7 (held from global through detailed routing)
+     - M2 to M7, as the router chooses (held to M6 and M7, the 552 bits overfill M6 in the spine
+       band; run p17)
      - placed by repair
    * - Spine, 552 bits, and branch requests, 78 bits
      - spine and branch registers to the drops of all four partitions

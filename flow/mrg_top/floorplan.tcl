@@ -588,14 +588,3 @@ set handle [open [file join $build_dir bumps.toml] w]
 puts $handle "\[power\]"
 puts $handle [join $sources \n]
 close $handle
-
-# Keep the aligned bus on M6 and M7
-# The bus leaves the SRAM channel eastward over the east column, where M6 is the only way across
-# apart from the gaps between the SRAMs, and the spine registers take it on those layers too.
-set aligned_nets {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ *DFF*" u_spine.*] -filter "name == D"] {
-  lappend aligned_nets [get_full_name [get_nets -of_objects $pin]]
-}
-set aligned_nets [lsort -unique $aligned_nets]
-keep_nets_on_layers $aligned_nets $aligned_bus_layers
-puts "aligned bus: [llength $aligned_nets] nets on $aligned_bus_layers"

@@ -53,10 +53,10 @@ set strap_clearance 0.3
 # Bus plan
 # Each partition input of the shared buses is driven by a drop buffer above its pin, in a row of its
 # own bit, and each bit's trunk is repeated at the inner partitions toward the outer ones (about
-# 170 um, the optimum spacing of strong buffers on M6 at SS). The aligned bus keeps to M6 and M7.
+# 170 um, the optimum spacing of strong buffers on M6 at SS). The router chooses the aligned bus's
+# layers: held to M6 and M7, its 552 bits overfilled M6 in the spine band.
 set bus_drop_cell BUFx2_ASAP7_75t_R
 set bus_trunk_cell BUFx6f_ASAP7_75t_R
-set aligned_bus_layers M6-M7
 
 # Layers
 # M8 and M9 carry only the supply mesh.
