@@ -9,6 +9,8 @@ SYNTH_VERSION = $(shell gatesyn --version)
 # Placement and routing, one OpenROAD-style script in batch
 PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
 PNR_VERSION = $(shell laypnr --version)
+# Router commands that the stages source
+PNR_HOOKS = tools/hooks.tcl
 
 # Simulation
 SIM_RUN = poppy sim
