@@ -2,7 +2,7 @@
 
 .PHONY: floorplan place cts grt route finish abstract image routed-image congestion-image clock-report check-floorplan
 
-PNR_LIBRARY := flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/tech.tcl $(LIBRARY_SETUP)
+PNR_LIBRARY := flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/tech.tcl $(LIBRARY_SETUP) $(PNR_HOOKS)
 # A level that holds hardened blocks is remade when their views change.
 BLOCK_VIEWS := $(shell tclsh scripts/level_views.tcl $(LEVEL))
 PNR_COMMON := $(PNR_LIBRARY) flow/$(LEVEL)/setup.tcl constraints/$(LEVEL).func.sdc $(BLOCK_VIEWS) \
