@@ -20,8 +20,7 @@ the router and the simulator are named, with their versions, in
 ``tools/README.rst``. Commands that belong to one router live in
 ``tools/hooks.tcl``, and the stages and levels call them by procedure name:
 the floorplan stage keeps every level's repairs to the limits that sign-off
-checks (no crosstalk cures), and a level can keep nets to a layer range with
-``keep_nets_on_layers``.
+checks (no crosstalk cures).
 
 .. code-block:: text
 
@@ -210,12 +209,12 @@ A level's four files
 ``eco.tcl``
     Runs in the finishing stage on the routed design, before fill. It must
     leave every net routed and end on the main mode's constraints. The
-    partition's file pads hold in scan shift, and the top's holds no ECO.
+    partition's file pads hold in scan shift, and the top's repairs slew on the
+    extracted routes with 40% of each limit in hand.
 
 The library calls no proc of a level. Your files can call its procs
 ``stage_fail``, ``stage_note``, ``design_block``, ``master_area`` and
-``scan_swap_growth``, ``keep_nets_on_layers`` from the hooks, and
-``clock_pin_arrival`` in the clock tree stage. The
+``scan_swap_growth``, and ``clock_pin_arrival`` in the clock tree stage. The
 library reads these names from a level.
 
 ============================================= ============================= ===============================================================
@@ -245,7 +244,7 @@ Name                                          Read by                       Mean
 ``scan_chain_count``, ``scan_chain_limit``    ``scan.tcl``                  number of chains and most flops in one
 ``scan_enable_delay_buffers``                 cts                           optional count of delay buffers behind the enable's port buffer
 ``scan_enable_delay_cell``                    cts                           their cell
-``grt_layer_adjustment``                      global route                  optional share of each layer held back (0.25)
+``grt_layer_adjustment``                      global route                  optional share held back, one for all layers (0.25) or layer and share pairs
 ``grt_repair_hold``                           global route                  optional, 0 skips hold repair on the global routes
 ``route_repair_setup``, ``route_repair_hold`` route                         optional repair on the extracted routes (off)
 ``route_setup_margin``, ``route_hold_margin`` route                         margins of that repair

@@ -60,6 +60,11 @@ set scan_out_port scan_out
 set scan_chain_count 8
 set scan_chain_limit 500
 
+# Global routing
+# The pin layers keep more room back for the detailed router than the layers above: M2 joins the M1
+# pins of neighbouring cells and M3 enters them, while M4 to M6 carry through wires.
+set grt_layer_adjustment {M2 0.4 M3 0.3 M4-M6 0.2}
+
 # Placement
 # The setup target after placement is 5% of the 943 ps period, in ps.
 set place_density 0.60

@@ -11,11 +11,16 @@ read_clocked_constraints $main_mode
 
 # Route globally
 # A quarter of each layer is kept back for the detailed router, as in the kit's own set-up, unless
-# the level sets its own share.
+# the level sets its own shares: one for all layers, or pairs of a layer range and its share.
 if {![info exists grt_layer_adjustment]} {
   set grt_layer_adjustment 0.25
 }
-set_global_routing_layer_adjustment M2-$top_signal_layer $grt_layer_adjustment
+if {[llength $grt_layer_adjustment] == 1} {
+  set grt_layer_adjustment [list M2-$top_signal_layer $grt_layer_adjustment]
+}
+foreach {layers share} $grt_layer_adjustment {
+  set_global_routing_layer_adjustment $layers $share
+}
 set guides [file join $build_dir grt.guide]
 global_route -guide_file $guides -congestion_report_file [file join $report_dir grt.congestion.rpt] -verbose
 estimate_parasitics -global_routing
