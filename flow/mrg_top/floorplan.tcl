@@ -358,7 +358,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Place the shared registers between the taps
 set band_bottom [expr {$core_margin + [snap_up [expr {$partition_top + $spine_band_lift - $core_margin}] 0.27]}]
 set band_top [middle_band spine {bus_*} $band_bottom]
-middle_band branch {cfg_req_* cfg_rsp_* traffic_enable} [expr {$band_top + $branch_band_gap}]
+set branch_top [middle_band branch {cfg_req_* cfg_rsp_* traffic_enable} [expr {$band_top + $branch_band_gap}]]
 
 # Drop each partition input of the shared buses through a buffer above its pin
 # The buffers of one bit stand in the same row over every partition copy, so the bit's trunk runs
@@ -391,19 +391,23 @@ proc free_x {spans x width} {
 }
 
 # Insert a buffer before some load pins on a free site of a row, and keep it there
-proc planned_buffer {cell pins x row name} {
+proc planned_buffer {cell pins x row name {bottom ""}} {
   upvar #0 planned_rows rows
-  set y [expr {$::drop_bottom + $row * 0.27}]
+  if {$bottom eq ""} {
+    set bottom $::drop_bottom
+  }
+  set y [expr {$bottom + $row * 0.27}]
   set width [microns [[[ord::get_db] findMaster $cell] getWidth]]
-  if {![dict exists $rows $row]} {
-    dict set rows $row [row_spans $y]
+  set key [format %.3f $y]
+  if {![dict exists $rows $key]} {
+    dict set rows $key [row_spans $y]
   }
   set x [snap [expr {$x - $width / 2.0}] 0.054]
   if {$y + 0.27 > $::column_bottom - $::macro_halo && $x < $::east_x + $::sram_width + $::macro_halo} {
     set x [snap_up [expr {$::east_x + $::sram_width + $::macro_halo}] 0.054]
   }
-  set x [free_x [dict get $rows $row] $x $width]
-  dict lappend rows $row [list $x [expr {$x + $width}]]
+  set x [free_x [dict get $rows $key] $x $width]
+  dict lappend rows $key [list $x [expr {$x + $width}]]
   set core_row ""
   foreach candidate [$::block getRows] {
     if {abs([microns [lindex [$candidate getOrigin] 1]] - $y) < 1e-3} {
@@ -484,6 +488,36 @@ set drop_rows [expr {int(floor(($inner_y - $macro_halo - $drop_bottom) / 0.27))}
 set planned_rows [dict create]
 set planned_buffers {}
 bus_drops {bus_* cfg_req_* traffic_enable} $drop_rows $bus_drop_cell $bus_trunk_cell
+
+# Take the aligned bus into the spine band from above
+# The aligned bus arrives from the west at about the band's height. Without a plan, each bit's last
+# repeater stood west of the band, and 552 final wires ran east along the band's own rows to their
+# registers, where they overfilled its horizontal tracks. Each spine register's input gets a buffer
+# in free rows above the bands, at the register's x, so the bus runs east above the bands and drops
+# into them. Neighbouring registers take the rows in turn.
+proc aligned_drops {bottom cell} {
+  set registers {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DFF*" u_spine.*] -filter "name == D"] {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set box [$inst getBBox]
+    lappend registers [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [get_full_name $pin]]
+  }
+  set width [microns [[[ord::get_db] findMaster $cell] getWidth]]
+  set xs [lmap register $registers {lindex $register 0}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + $width}]
+  set row_count [expr {int(ceil([llength $registers] * $width / $::middle_band_density / $span))}]
+  set index 0
+  foreach register [lsort -real -index 0 $registers] {
+    lassign $register x pin_name
+    planned_buffer $cell [get_pins $pin_name] $x [expr {$index % $row_count}] aligned_drop $bottom
+    incr index
+  }
+  foreach inst $::planned_buffers {
+    $inst setDoNotTouch 1
+  }
+  puts [format "aligned drops: %d buffers in %d rows from %.2f um" $index $row_count $bottom]
+}
+aligned_drops [expr {$branch_top + $aligned_drop_lift}] $bus_drop_cell
 
 # Connect supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -58,6 +58,9 @@ set strap_clearance 0.3
 set bus_drop_cell BUFx2_ASAP7_75t_R
 set bus_trunk_cell BUFx6f_ASAP7_75t_R
 
+# The aligned bus's drop buffers stand 57 rows above the branch band, in open core
+set aligned_drop_lift 15.39
+
 # Layers
 # M8 and M9 carry only the supply mesh.
 set top_signal_layer M7

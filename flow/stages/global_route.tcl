@@ -21,8 +21,11 @@ if {[llength $grt_layer_adjustment] == 1} {
 foreach {layers share} $grt_layer_adjustment {
   set_global_routing_layer_adjustment $layers $share
 }
+# The router writes its congestion report only where routing overflows, so an older one is removed.
 set guides [file join $build_dir grt.guide]
-global_route -guide_file $guides -congestion_report_file [file join $report_dir grt.congestion.rpt] -verbose
+set congestion_report [file join $report_dir grt.congestion.rpt]
+file delete -force $congestion_report
+global_route -guide_file $guides -congestion_report_file $congestion_report -verbose
 estimate_parasitics -global_routing
 report_stage_timing grt_unrepaired
 
@@ -38,7 +41,12 @@ if {![info exists grt_repair_hold] || $grt_repair_hold} {
   repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement
-global_route -end_incremental -guide_file $guides -congestion_report_file [file join $report_dir grt.congestion.rpt]
+global_route -end_incremental -guide_file $guides -congestion_report_file $congestion_report
+if {![file exists $congestion_report]} {
+  set handle [open $congestion_report w]
+  puts $handle "# no overflow: global routing wrote no congested gcell edge"
+  close $handle
+}
 if {[catch {check_placement -verbose} message]} {
   stage_fail "placement is not legal: $message"
 }
