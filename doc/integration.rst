@@ -50,8 +50,9 @@ Clock and reset
 
 ``clk`` is the only clock. Drive it at 943 ps in functional mode and at 10 ns
 in scan shift. The block's clock tree is balanced inside, and the Liberty view
-gives its insertion delay. On the extracted layout of run p16 the tree reaches
-the top's own registers after these delays from the ``clk`` pin:
+gives its insertion delay. On the extracted layout of run p17 the tree reaches
+the top's own registers after these delays from the ``clk`` pin
+(``make clock-report CLOCK_STAGE=final``):
 
 .. list-table::
    :header-rows: 1
@@ -61,17 +62,17 @@ the top's own registers after these delays from the ``clk`` pin:
      - Skew
      - Inside a partition, from its ``clk`` pin
    * - SS
-     - 541 ps (527 to 553 ps)
-     - 26 ps
-     - 292 ps (283 to 302 ps)
+     - 499 ps (485 to 512 ps)
+     - 27 ps
+     - 292 ps (283 to 304 ps)
    * - FF
-     - 316 ps (307 to 324 ps)
-     - 17 ps
-     - 156 ps (148 to 165 ps)
+     - 298 ps (292 to 308 ps)
+     - 16 ps
+     - 156 ps (147 to 165 ps)
 
 The tree gives each partition's ``clk`` pin the latency that the partition's
 own view asks for, so the partitions' registers are balanced with the top's.
-The delay-line SRAMs are clocked about 170 ps ahead of the registers at SS,
+The delay-line SRAMs are clocked about 150 ps ahead of the registers at SS,
 which covers their hold without buffers on their inputs.
 
 ``rst_n`` is active low and may be driven asynchronously, because it is

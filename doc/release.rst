@@ -93,3 +93,27 @@ Open items
   own gating check, which the sign-off bench cannot hold.
 - The SRAM views are typical only, so every figure that rests on them is an
   estimate.
+
+After release 1.0
+-----------------
+
+Run p17 changed the flow and both layouts after release 1.0, and was signed
+off from a clean clone at commit ``fb5ddd5``: SIGNOFF PASS at both levels
+(30 checks in the partition, 31 in the top), with the project's own checks
+passing on the same layouts. It is not tagged as a release.
+
+- The top's aligned bus had been held to M6 and M7 on one of its 552 nets
+  only, because the nets reached the layer-range command as separate
+  arguments. The range is dropped, and the router chooses the bus's layers.
+- The partition's global routing keeps more of M2 and M3 back for the
+  detailed router (0.4 and 0.3, against 0.2 above), and the top drops the
+  aligned bus into the spine band from a buffer above each spine register.
+  Global routing ends with no overflow at either level.
+- The top's ECO now repairs slew on the scan enable's nets and pads hold at
+  input ports under 15 ps, which sign-off's first run of these layouts asked
+  for.
+- The committed LEF of both levels is unchanged; the Liberty views of both
+  are new.
+- Item 11 is open on the top: the clock tree stage lies 57.1 ps from the
+  extracted setup slack, against its 35 ps margin. It is listed in
+  ``signoff/pending``.

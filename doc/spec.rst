@@ -446,7 +446,11 @@ The drops of one bit stand in one row of the strip between the partition row and
 bits take the strip's rows in turn, so that each bit's trunk runs at its own height. The spine and
 branch registers stand on sites of their own 30 um above the middle of the row, clear of the core
 straps, and each drives the drops of the two inner partitions and two trunk repeaters
-(``BUFx6f``) beside them, which drive the drops of the outer partitions.
+(``BUFx6f``) beside them, which drive the drops of the outer partitions. Each spine register takes
+the aligned bus from a buffer (``BUFx2``) at its own x, 57 rows (15.4 um) above the branch band, so
+that the bus runs east in the open rows above the bands and drops into them. Without these buffers,
+the last repeaters stood west of the band and the final wires of all 552 bits ran along the band's
+rows.
 
 .. list-table::
    :header-rows: 1
@@ -457,12 +461,12 @@ straps, and each drives the drops of the two inner partitions and two trunk repe
      - Layers
      - Repeaters
    * - Aligned, 552 bits
-     - aligned registers in the SRAM channel (x about 20 to 40 um) to the spine registers (x 298 to
-       382 um, y 115 to 123 um)
-     - about 260 to 360 um
+     - aligned registers east of the SRAM column (x 32 to 152 um, y 103 to 204 um, as placed) to the
+       spine registers (x 298 to 382 um, y 115 to 123 um)
+     - about 150 to 350 um
      - M2 to M7, as the router chooses (held to M6 and M7, the 552 bits overfill M6 in the spine
        band; run p17)
-     - placed by repair
+     - a drop buffer a bit above the bands, the rest placed by repair
    * - Spine, 552 bits, and branch requests, 78 bits
      - spine and branch registers to the drops of all four partitions
      - about 500 um from the outer drop of partition 0 to that of partition 3
@@ -748,14 +752,14 @@ Measured size
 
 The cell and flop counts below come from the synthesis of the full design at
 SS for 943 ps, before scan, buffering and the clock tree, at a
-``LANE_SPAN`` of 12, and from the routed layouts of run p16. The partition
+``LANE_SPAN`` of 12, and from the routed layouts of run p17. The partition
 comes out well under the planned 23,000 cells even at the widest accepted
 span, so ``LANE_SPAN`` stays at 12. The top's own logic is likewise under
 its planned 12,000 cells before layout. Layout adds repair buffers for the
 fanout of 16 on every bus bit in the partition, and the top's bus plan adds
-3,780 drop and trunk buffers, with about 9,100 repair buffers on top of them
-(run p15). The block as placed comes to about 5% under the planned 104,000
-cells.
+4,332 drop and trunk buffers, with repair buffers on top of them (run p15
+gives each class). The block as placed comes to about 5% under the planned
+104,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -768,15 +772,15 @@ cells.
    * - ``mrg_partition``
      - 23,000
      - 14,372
-     - 18,416
+     - 18,421
      - 3,610
    * - ``mrg_top``, own logic
      - 12,000
      - 7,445
-     - 24,651
+     - 25,064
      - 2,908
    * - Whole block
      - 104,000
      - 64,933
-     - 98,315
+     - 98,748
      - 17,348

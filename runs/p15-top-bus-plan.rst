@@ -48,7 +48,8 @@ The bus plan in the top's floorplan and setup files:
 - Every partition input of the shared buses (630 pins a partition) gets a drop buffer above its pin,
   in a row given by its bit, so each bit's trunk runs at its own height over the 84 rows of the
   strip. Each trunk is repeated at the inner partitions toward the outer ones, at about 170 um.
-- The aligned bus keeps to M6 and M7 from global through detailed routing.
+- The aligned bus keeps to M6 and M7 from global through detailed routing. (Run p17 found that the
+  range held only one of the 552 nets, so the bus took the router's layers.)
 - The SRAM columns start 16 um above the row, which widens the gaps between SRAMs to about 3.5 um,
   and stand so that their pin edges start a routing cell.
 - The core's M5 straps repeat at 10.8 um with their via stacks on the track grid, and the SRAM

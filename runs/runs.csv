@@ -18,3 +18,7 @@ p14,34c8696,mrg_top,signoff,SS,func,28.0,0,4.9,676,0,37744,126704,,runs/p14-top-
 p15,720c538,mrg_top,route,SS,func,48.3,0,6.5,2,0,24663,126704,,runs/p15-top-bus-plan.rst
 p16,e7e9bf3,mrg_partition,signoff,SS,func,51.7,0,7.0,1,0,18416,12519,49.8,runs/p16-release-signoff.rst
 p16,e3378d1,mrg_top,signoff,SS,func,44.7,0,5.7,2,0,24651,126704,,runs/p16-release-signoff.rst
+p17,7fb1ef2,mrg_top,route,SS,func,77.0,0,6.9,4,0,24878,126704,,runs/p17-no-overflow.rst
+p17,357de71,mrg_top,signoff,SS,func,95.4,0,-2.9,0,0,25061,126704,,runs/p17-no-overflow.rst
+p17,fb5ddd5,mrg_partition,signoff,SS,func,71.7,0,6.6,0,0,18421,12519,49.7,runs/p17-no-overflow.rst
+p17,fb5ddd5,mrg_top,signoff,SS,func,95.4,0,4.9,0,0,25064,126704,,runs/p17-no-overflow.rst

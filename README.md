@@ -12,64 +12,72 @@ of one hardened partition, `mrg_partition`. Release 1.0 is described in
 
 ## Targets and results
 
-The figures come from run p16, unless another run is named: the whole
-sign-off of the partition at commit `e7e9bf3` and the release sign-off of
-the top at commit `e3378d1`, both in a clean clone and both ending SIGNOFF
-PASS, with the project's own checks on the same layouts. Commits after
-`e3378d1` change documents and records only. Both levels also passed
-`signoff run --release` (the partition at `50a7005` on the same layout).
+The figures come from run p17, unless another run is named: the whole
+`make signoff` of both levels in a clean clone at commit `fb5ddd5`, in which
+both levels ended SIGNOFF PASS, with the project's own checks on the same
+layouts. The layouts, flow and committed views are those of `fb5ddd5`, and
+later commits change documents and records only. Release 1.0 (run p16,
+`doc/release.rst`) is the previous signed-off state; run p17 cleared the
+global-route overflow of both levels after it, and left one stage margin of
+item 11 open on the top.
 
 | Target (from the requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Instruction words per cycle | 16 | 16.000 | bench `+test=workload`, p16 | met |
-| Latency, reply port to word port, D = 1 | at most 9 cycles | 8 | bench `+test=workload`, p16 | met |
-| Partition cells | about 23,000 (ceiling 46,000) | 14,372 synthesized, 18,416 placed | p16 | under plan |
-| Top's own cells | about 12,000 (ceiling 24,000) | 7,445 synthesized, 24,651 placed | p16 | see note |
-| Whole block cells | about 104,000 | 98,315 placed | p16 | met |
-| Partition outline | 12,250 to 12,800 um2 | 12,519 um2 (156.114 by 80.190 um) | p16, sign-off's goals | met |
-| Top bounding box | at most 156,500 um2 | 152,045 um2 (675.216 by 225.180 um) | p16, sign-off's goals | met |
+| Instruction words per cycle | 16 | 16.000 | bench `+test=workload`, p17 | met |
+| Latency, reply port to word port, D = 1 | at most 9 cycles | 8 | bench `+test=workload`, p17 | met |
+| Partition cells | about 23,000 (ceiling 46,000) | 14,372 synthesized, 18,421 placed | p17 | under plan |
+| Top's own cells | about 12,000 (ceiling 24,000) | 7,445 synthesized, 25,064 placed | p17 | see note |
+| Whole block cells | about 104,000 | 98,748 placed | p17 | met |
+| Partition outline | 12,250 to 12,800 um2 | 12,519 um2 (156.114 by 80.190 um) | p17, sign-off's goals | met |
+| Top bounding box | at most 156,500 um2 | 152,045 um2 (675.216 by 225.180 um) | p17, sign-off's goals | met |
 | `LANE_SPAN` | 8 to 12 | 12 | specification, Measured size | met |
-| Partition setup and hold, func and shift, SS/TT/FF, extracted | no violation | setup +51.7 ps (SS), hold +7.0 ps (FF) | p16 | met |
-| Top setup and hold, func and shift, SS/TT/FF, extracted | no violation | setup +44.7 ps (SS), hold +5.7 ps (FF) | p16 | met |
-| Flat timing across the hierarchy, SS and FF, both modes | no violation | setup +43.2 ps (SS), hold +6.5 ps (FF), between registers and macros of both levels | p16, `make flat-timing` | met |
-| Placed setup at SS in func, both levels | WNS -47 ps or better | 0 (worst slack +85.2 ps partition, +49.4 ps top with 50 ps held for the tree) | p16 | met |
+| Partition setup and hold, func and shift, SS/TT/FF, extracted | no violation | setup +71.7 ps (SS), hold +6.6 ps (FF) | p17 | met |
+| Top setup and hold, func and shift, SS/TT/FF, extracted | no violation | setup +95.4 ps (SS), hold +4.9 ps (FF) | p17 | met |
+| Flat timing across the hierarchy, SS and FF, both modes | no violation | setup +62.2 ps (SS), hold +6.2 ps (FF), between registers and macros of both levels | p17, `make flat-timing` | met |
+| Placed setup at SS in func, both levels | WNS -47 ps or better | 0 (worst slack +85.2 ps partition, +62.4 ps top with 50 ps held for the tree) | p17 | met |
 | Setup and hold uncertainty, derates | 28 ps, 8 ps, 5% (10% on the SRAMs) | as required | SDC, sign-off's sdc check | met |
 | Port budgets | 470, 380, 380 ps at the top | as required | SDC, sign-off's sdc check | met |
-| Partition 2:1 at 46% utilization | 46% | 46.4% at the floorplan, core 2.001:1 | p16, `make measure` | met |
-| Top 3:1 with a northeast notch of a third by a half | | 2.999:1, notch 225.1 by 112.6 um | p16, `make measure` | met |
-| Channels between partitions | at most 12 um | 10.21 um | p16, `make measure` | met |
-| SLVT share per level | at most 32% | 0% at both levels | p16, `make measure` | met |
+| Partition 2:1 at 46% utilization | 46% | 46.4% at the floorplan, core 2.001:1 | p17, `make measure` | met |
+| Top 3:1 with a northeast notch of a third by a half | | 2.999:1, notch 225.1 by 112.6 um | p17, `make measure` | met |
+| Channels between partitions | at most 12 um | 10.21 um | p17, `make measure` | met |
+| SLVT share per level | at most 32% | 0% at both levels | p17, `make measure` | met |
 | Layers | partition M1-M6, top M1-M7, M8-M9 power | as required | sign-off's routing check, `make check-floorplan` | met |
-| Partition static IR drop | 1% of the 3% | 0.47% | p16 | met |
-| Top static IR drop | 2% of the 3% | 1.55%, each partition copy loaded with its own workload power | p16 | met |
-| Scan chains | 8 a partition, 6 in the top, at most 500 flops | 8 of 451 to 452, 6 of 484 to 485; shift simulation passes on all 38 | p16, `make scan-shift` | met |
-| Control outputs known after reset, four-state | no unknown | none over ten runs | `make trace-check`, CI at `50a7005` | met |
-| Clock gates idle when their group has nothing to load | required | no stray pulse on 446 gated clocks over three runs | `make gating-check`, CI at `50a7005` | met |
-| Line and branch coverage of the testbench | at least 90% | 100% and 100% at both levels | p16 | met |
-| DRC, LVS and routing, both levels | clean | no judged DRC marker, LVS clean, no router violation, no open or short | p16 | met |
-| Power on the workload at TT | none set | 25.3 mW a partition (18.0 mW in its SRAMs); 193.2 mW the whole block | p16 | reported |
-| Global-route overflow | none | partition 1 track on 1 gcell edge; top 2 tracks on 2 edges (676 in p14); both routed in detail with no violation | p15, p16 | **open** |
-| Estimated against extracted slack, 500 worst endpoints | 25 ps at the 90th percentile | 13.2 ps partition, 13.9 ps top | p16 | met |
-| Stage setup margins (placement, clock tree, global route) | within 47, 35, 25 ps | partition 42.0, 0.7, 12.6 ps; top 1.1, 8.0, -14.2 ps | p16 | met |
+| Partition static IR drop | 1% of the 3% | 0.48% | p17 | met |
+| Top static IR drop | 2% of the 3% | 1.56%, each partition copy loaded with its own workload power | p17 | met |
+| Scan chains | 8 a partition, 6 in the top, at most 500 flops | 8 of 451 to 452, 6 of 484 to 485; shift simulation passes on all 38 | p17, `make scan-shift` | met |
+| Control outputs known after reset, four-state | no unknown | none over ten runs | `make trace-check`, CI at `fb5ddd5` | met |
+| Clock gates idle when their group has nothing to load | required | no stray pulse on 446 gated clocks over three runs | `make gating-check`, CI at `fb5ddd5` | met |
+| Line and branch coverage of the testbench | at least 90% | 100% and 100% at both levels | p17 | met |
+| DRC, LVS and routing, both levels | clean | no judged DRC marker, LVS clean, no router violation, no open or short | p17 | met |
+| Power on the workload at TT | none set | 25.3 mW a partition (18.0 mW in its SRAMs); 193.2 mW the whole block | p17 | reported |
+| Global-route overflow | none | none at either level (2 tracks at the top and 1 in the partition in p16) | p17, `tools/logs/p17_global_route.txt` | met |
+| Estimated against extracted slack, 500 worst endpoints | 25 ps at the 90th percentile | 15.7 ps partition, 11.3 ps top | p17 | met |
+| Stage setup margins (placement, clock tree, global route) | within 47, 35, 25 ps | partition 23.0, -19.7, -7.4 ps; top -33.6, **-57.1**, -13.6 ps | p17 | **open** on the top's clock tree stage |
 
 The partition's cells are under the plan because the lane selects and merge
-synthesize smaller than estimated. The top's placed count includes 3,780
-planned drop and trunk buffers on the shared buses, 3,773 port buffers, and
-about 9,100 repair buffers, mostly setup repeaters on the aligned bus and hold
-buffers on the reply and configuration inputs (run p15 gives each class and
-its reason). The ceilings of 46,000 and 24,000 cells apply to the
+synthesize smaller than estimated. The top's placed count includes 4,332
+planned drop and trunk buffers on the shared buses and the aligned bus, 3,773
+port buffers, and repair buffers, mostly setup repeaters on the aligned bus
+and hold buffers on the reply and configuration inputs (run p15 gives each
+class and its reason). The ceilings of 46,000 and 24,000 cells apply to the
 synthesized netlists. Flat timing judges the paths between registers and
 macros of both levels; paths from or to a top port are reported there and
 judged by the top's own sign-off timing, against its own registers.
 
 ## Open items
 
-- Global routing ends with 2 tracks over on 2 gcell edges at the top, inside
-  the spine register band, and 1 track over at the partition, in the
-  lane-select logic above the template SRAMs. The detailed router clears
-  both and sign-off's routing check passes, but the target of no overflow is
-  not met. The bus plan of run p15 took the top from 676 tracks; the
-  settings tried after it left 1 to 18. Both rows are in `signoff/pending`.
+- Item 11 on the top: the clock tree stage's worst setup slack at SS
+  (38.9 ps) lies 57.1 ps below the extracted 96.0 ps, against its written
+  margin of 35 ps. Release 1.0 met it (8.0 ps). With the aligned bus
+  dropped into the spine band from above, the routed top's worst setup rose
+  by about 50 ps, and the clock tree stage's reading did not follow. That
+  stage prices the 400 um `scan_out` paths from
+  `u_partition_3` at the partition's fitted 44.4 ohm per um, where they
+  route on M4 to M6. Placement values fitted to the top, repair to 60 ps at
+  that stage and clock wires priced from M5 did not bring it within the
+  margin (run p17). Listed in `signoff/pending`.
+- The top's zero global-route overflow is not robust: the aligned bus's
+  drop buffers 5 to 10 um lower or 6 um higher left 4 to 8 tracks (run p17).
 - Surviving mutants: the three in the top (clock-gate enables of the drain
   counter, a spine payload register and the request register) only save
   power and are caught by `make gating-check`, which the sign-off bench
@@ -86,6 +94,8 @@ judged by the top's own sign-off timing, against its own registers.
 - Flat timing judges register and macro paths only. Port paths depend on
   which register the budgets count from and are judged by the top's own
   sign-off timing.
+- `signoff run --release` was not run on the layouts of run p17, since its
+  bars fail while an item stays in `signoff/pending`.
 
 ## Using the repository
 
