@@ -210,5 +210,5 @@ margins.
 The top's stage margins are taken against the flow's 96.0 ps after the ECO, and its correlation on
 the routed database before it. The partition's timing views are written one corner a session: its FF
 view gives the first clock-to-output arc 190 ps, its SS view 359 ps. Not run: ``signoff run
---release``, whose bars fail while an item stays in ``signoff/pending``, and eqcheck on the two partition
+--release``, whose bars fail while an item stays in ``signoff/pending``, and the equivalence check on the two partition
 reset mutants, whose result of release 1.0 stands for the unchanged RTL.
