@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
-.PHONY: FORCE help synth reference equiv timing early clean test trace-check script-tests handoff update-handoff signoff flat-timing
+.PHONY: FORCE help synth reference equiv timing early clean test trace-check script-tests handoff update-handoff signoff signoff-level flat-timing
 
 FORCE:
 

@@ -77,20 +77,40 @@ update-handoff: handoff ## copy the LEF and Liberty of every level from build/ha
 # Whole sign-off of both levels from the committed files
 # Both levels are built and their views collected first, since sign-off holds the committed abstracts
 # equal to the rebuilt ones, and the partition is signed off first, because the top takes its verdict.
+# Every step runs even after one fails, so that a listed miss hides no later check. Each step's output
+# goes to build/signoff_steps, and one line a step gives its result. The target fails when any step did.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-signoff: ## build both levels to GDS and run the whole sign-off and the project's own checks on each
-	$(MAKE) handoff
-	signoff run signoff/mrg_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/mrg_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) scan-shift LEVEL=mrg_partition
-	$(MAKE) scan-shift LEVEL=mrg_top
-	$(MAKE) measure LEVEL=mrg_partition
-	$(MAKE) measure LEVEL=mrg_top
-	$(MAKE) flat-timing
-	$(MAKE) sram-hold LEVEL=mrg_partition
-	$(MAKE) sram-hold LEVEL=mrg_top
-	$(MAKE) stage-margins LEVEL=mrg_partition
-	$(MAKE) correlate-slack LEVEL=mrg_partition
-	$(MAKE) stage-margins LEVEL=mrg_top
-	$(MAKE) correlate-slack LEVEL=mrg_top
+SIGNOFF_LOGS := build/signoff_steps
+SIGNOFF_STEPS := \
+  handoff:handoff \
+  signoff_mrg_partition:signoff-level@mrg_partition \
+  signoff_mrg_top:signoff-level@mrg_top \
+  scan_shift_mrg_partition:scan-shift@mrg_partition \
+  scan_shift_mrg_top:scan-shift@mrg_top \
+  measure_mrg_partition:measure@mrg_partition \
+  measure_mrg_top:measure@mrg_top \
+  flat_timing:flat-timing \
+  sram_hold_mrg_partition:sram-hold@mrg_partition \
+  sram_hold_mrg_top:sram-hold@mrg_top \
+  stage_margins_mrg_partition:stage-margins@mrg_partition \
+  correlate_slack_mrg_partition:correlate-slack@mrg_partition \
+  stage_margins_mrg_top:stage-margins@mrg_top \
+  correlate_slack_mrg_top:correlate-slack@mrg_top
+signoff: ## build both levels to GDS and run the whole sign-off and the project's own checks, every step
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  name=$${step%%:*}; goal=$${step#*:}; target=$${goal%%@*}; level=; \
+	  case $$goal in *@*) level="LEVEL=$${goal#*@}";; esac; \
+	  log=$(SIGNOFF_LOGS)/$$name.log; start=$$(date +%s); \
+	  echo "signoff: $$name running, log in $$log"; \
+	  if $(MAKE) --no-print-directory $$target $$level > $$log 2>&1; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "signoff: $$name $$result in $$(( $$(date +%s) - start )) s, last line: $$(tail -n 1 $$log)"; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# Sign-off of one level
+signoff-level: ## run the sign-off command on LEVEL with SIGNOFF_JOBS and SIGNOFF_FLAGS
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
