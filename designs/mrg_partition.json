@@ -25,38 +25,24 @@
     "sync": true
   },
   "bench": {
-    "top": "mrg_tb",
+    "top": "mrg_partition_tb",
     "files": [
-      "rtl/mrg_top.sv",
-      "rtl/mrg_top_config_branch.sv",
-      "rtl/mrg_top_config_decoder.sv",
-      "rtl/mrg_top_config_hop.sv",
-      "rtl/mrg_top_delay_line.sv",
-      "rtl/mrg_top_reset_tree.sv",
-      "rtl/mrg_top_response_buffer.sv",
-      "rtl/mrg_top_spine.sv",
-      "rtl/reset_sync.sv",
-      "rtl/sram_2p_32x46.sv",
       "tb/mrg_ref_pkg.sv",
-      "tb/mrg_tb.sv"
+      "tb/mrg_partition_ref_pkg.sv",
+      "tb/mrg_partition_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_partition_0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=delays +seed=2",
-      "+test=reads +seed=3",
-      "+test=templates +seed=4",
-      "+test=lanes +seed=5",
-      "+test=misalign +seed=6",
-      "+test=spaces +seed=7",
+      "+test=workload +seed=7",
+      "+test=reset +seed=2",
       "+test=reset +seed=8",
-      "+test=registers +seed=9",
-      "+test=saturate +seed=10",
-      "+test=tags +seed=11",
-      "+test=fill_enable,sparse_tags,repeat_lanes +seed=12"
+      "+test=registers +seed=3",
+      "+test=templates +seed=4",
+      "+test=tags +seed=5",
+      "+test=saturate +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

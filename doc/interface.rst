@@ -548,3 +548,11 @@ and holds the register value after edge e + 1. A read of an address with bit
 memory port, lookups while it is 1 and configuration while it is 0. The
 owner follows the captured ``traffic_enable`` one edge later, so that the
 last lookup before a stop still reads its template.
+
+A partition acts on its inputs in the first cycle after its reset. With
+``rst_n`` first sampled high at edge r, bus replies, requests and
+``traffic_enable`` sampled at edge r + 1 or later are taken as at any other
+time, and those sampled at edge r or earlier are dropped. The top sends
+no reply or request that early, but a partition tested alone can be given
+one, and its lane errors and captured ``traffic_enable`` then read as reset.
+
