@@ -258,3 +258,38 @@ the checks listed below now cover.
        when the die is not a rectangle.
      - The committed abstract in ``handoff/``, which sign-off's rebuilt check
        holds equal to the rebuilt one
+
+Changes for release 1.1
+-----------------------
+
+The chains of partition 3 moved from the north edge to the east edge below
+the notch. The change was read against the requirements, the plan and the
+integration notes once the top routed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - The plan puts every scan port on the north edge west of the notch, so
+       the chains of partition 3, which lies under the notch, ran about
+       400 um to their ports. Those paths set the top's worst setup at the
+       clock tree stage, where the placement estimate prices long wires
+       above their routed delay, and broke that stage's margin (run p17).
+       The east edge below the notch is no notch edge, and the requirements
+       name no edge for scan.
+     - medium
+     - The floorplan puts the scan ports of a partition that lies wholly
+       under the notch on the east edge below it. The pin table of the
+       integration notes and the specification's edge table follow. Chain
+       numbering, order and lengths are unchanged, since the partition's
+       chains are stitched inside it.
+     - ``make check-floorplan`` (port sides, seen failing with these ports
+       moved to the south edge), ``make scan-shift``, sign-off's slack check
+       of the top in ``shift``, ``make stage-margins``
+

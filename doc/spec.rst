@@ -433,9 +433,20 @@ bus pins through the bus plan below. At the east end the spine runs in the
    * - South
      - ``insn_word``, each slot's bits below its partition
    * - North, west of the notch
-     - ``clk``, ``rst_n``, ``scan_*``
-   * - Notch edges and east
+     - ``clk``, ``rst_n``, ``scan_en``, and ``scan_in`` and ``scan_out`` of the
+       top's chains and of partitions 0 to 2
+   * - East, below the notch
+     - ``scan_in[37:30]`` and ``scan_out[37:30]``, the chains of partition 3
+   * - Notch edges
      - None
+
+Partition 3 lies wholly under the notch, so no part of the north edge is
+above it. Its chains leave on the east edge next to it, and the other
+partitions' chains on the north edge above them. From the north edge, the
+chains of partition 3 ran about 400 um west under the notch, which set the
+worst setup path of the top's clock tree stage in ``func`` (run p17). The
+requirements fix the edges of the replies, configuration and instruction
+words and keep the notch edges free, and leave the scan ports' edges open.
 
 Bus plan
 ~~~~~~~~

@@ -351,8 +351,9 @@ if {$level eq "mrg_partition"} {
 
   # Port sides
   # The notch edges carry no pins. Replies and configuration enter on the west edge above the
-  # row, the clock, reset and scan ports on the north edge west of the notch, and each
-  # instruction-word pin on the south edge under the partition that drives it.
+  # row, the clock, reset and scan ports on the north edge west of the notch, except the chains of a
+  # partition under the notch, which leave on the east edge below it, and each instruction-word pin
+  # on the south edge under the partition that drives it.
   proc top_port_edge {bterm} {
     global die notch_x notch_y
     set box [$bterm getBBox]
@@ -382,6 +383,13 @@ if {$level eq "mrg_partition"} {
       incr word_total
     }
   }
+  set scan_total 0
+  foreach bterm [$block getBTerms] {
+    if {[string match $scan_in_port* [$bterm getName]]} {
+      incr scan_total
+    }
+  }
+  set partition_chains [expr {($scan_total - $scan_chain_count) / $partition_count}]
   set misplaced {}
   set counted 0
   foreach bterm [$block getBTerms] {
@@ -392,6 +400,20 @@ if {$level eq "mrg_partition"} {
     set edge [top_port_edge $bterm]
     set box [$bterm getBBox]
     incr counted
+
+    # A partition's chains leave on the east edge below the notch when the partition lies under it
+    if {[regexp "^($scan_in_port|$scan_out_port)\\\[(\[0-9\]+)\\\]\$" $name -> prefix chain]
+        && $chain >= $scan_chain_count} {
+      set partition [lindex $partitions [expr {($chain - $scan_chain_count) / $partition_chains}]]
+      if {[[$partition getBBox] xMin] >= $notch_x} {
+        if {$edge ne "east" || [$box yMax] > $notch_y} {
+          lappend misplaced "$name ($edge)"
+        }
+      } elseif {$edge ne "north" || [$box xMax] > $notch_x} {
+        lappend misplaced "$name ($edge)"
+      }
+      continue
+    }
     if {[regexp "^$word_port\\\[(\[0-9\]+)\\\]$" $name -> bit]} {
       set partition [lindex $partitions [expr {$bit * $partition_count / $word_total}]]
       set span [$partition getBBox]

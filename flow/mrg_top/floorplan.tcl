@@ -153,11 +153,38 @@ puts "$word_pins instruction-word pins on the south edge"
 place_pin -pin_name $clock_port -layer $pin_layer_vertical \
   -location [list [expr {$notch_x / 2.0}] $die_height] -force_to_die_boundary
 
+# Find the scan ports of the chains of partitions under the notch
+# A partition under the notch has no north edge above it, so its chains leave on the east edge
+# below the notch, next to the partition, instead of running west under the notch to the north edge.
+set east_scan_ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match $scan_in_port* $name] && ![string match $scan_out_port* $name]} {
+    continue
+  }
+  set iterm [partition_pin_on [$bterm getNet]]
+  if {$iterm ne "" && [microns [[[$iterm getInst] getBBox] xMin]] >= $notch_x} {
+    lappend east_scan_ports $name
+  }
+}
+puts "[llength $east_scan_ports] scan ports on the east edge"
+
 # Place the other ports by edge
 set west [get_ports $west_ports]
-set north [get_ports [lsearch -all -inline -not -exact $north_ports $clock_port]]
+set north {}
+set east {}
+foreach port [get_ports [lsearch -all -inline -not -exact $north_ports $clock_port]] {
+  if {[get_full_name $port] in $east_scan_ports} {
+    lappend east $port
+  } else {
+    lappend north $port
+  }
+}
 set_io_pin_constraint -pin_names $west -region left:[expr {$partition_top + 2.0}]-$core_top
 set_io_pin_constraint -pin_names $north -region top:$core_margin-[expr {$notch_x - $notch_keepout}]
+if {[llength $east]} {
+  set_io_pin_constraint -pin_names $east -region right:$core_margin-[expr {$notch_height - $notch_keepout}]
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Find the registers that drive a partition input
