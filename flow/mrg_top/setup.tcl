@@ -152,3 +152,10 @@ set route_repair_hold 1
 set route_repair_setup 1
 set route_setup_margin 10
 set route_hold_margin 6
+
+# Input hold on the extracted routes
+# Sign-off's own extraction read hold from an input at FF 6 ps lower than the flow's session of FF
+# alone (run p17, scan_in[4], -2.9 ps against +3.1 ps). Hold from the inputs is repaired with their
+# minimum delay lowered by that much.
+set input_hold_allowance 6
+set reset_port rst_n

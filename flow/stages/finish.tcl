@@ -71,6 +71,8 @@ foreach macro [lsort -unique $block_masters] {
 close $handle
 
 # Extract and time each corner on its own parasitics
+# The constraints are read again on the extracted routes, so that the port budgets count from the
+# extracted clock arrivals.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics
 set spef [file join $build_dir final.spef]
@@ -78,6 +80,7 @@ write_spef $spef
 foreach corner $view_corners {
   read_spef -corner $corner $spef
 }
+read_clocked_constraints $main_mode
 check_constraints final
 report_clock_tree final
 report_stage_timing final

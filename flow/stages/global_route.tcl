@@ -30,12 +30,15 @@ estimate_parasitics -global_routing
 report_stage_timing grt_unrepaired
 
 # Repair on the routed estimate
-# The margins cover what detailed routing and extraction can still cost. A level whose clock the
+# The margins cover what detailed routing and extraction can still cost. The scan enable's case
+# analysis is lifted for design repair, as at placement. A level whose clock the
 # estimate misjudges keeps the hold repair of its clock tree stage.
 set setup_margin 5
 set hold_margin 5
 global_route -start_incremental
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 if {![info exists grt_repair_hold] || $grt_repair_hold} {
   repair_timing -hold -hold_margin $hold_margin

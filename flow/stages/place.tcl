@@ -58,10 +58,13 @@ if {[info exists buffer_output_ports] && $buffer_output_ports} {
 }
 
 # Repair slew, load and fanout
-# The scan enable is held by case analysis in this mode, and its port net gets a buffer tree only
-# with -case_ports.
+# The functional constraints hold the scan enable at 0, which leaves its nets without slew, so its case
+# analysis is lifted for design repair: sign-off judges the enable's slew in both modes. Its port
+# net gets a buffer tree only with -case_ports.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design -case_ports
+set_case_analysis 0 [get_ports $scan_enable_port]
 report_scan_enable_tree
 
 # Repair setup where the level asks for it
@@ -75,7 +78,9 @@ if {[info exists place_repair_setup] && $place_repair_setup} {
 detailed_placement
 if {[info exists place_repair_setup] && $place_repair_setup} {
   estimate_parasitics -placement
+  unset_case_analysis [get_ports $scan_enable_port]
   repair_design
+  set_case_analysis 0 [get_ports $scan_enable_port]
   repair_timing -setup
   detailed_placement
 }

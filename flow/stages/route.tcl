@@ -20,7 +20,9 @@ stage_note "antenna violations after detailed routing: $antennas"
 # Routing moves the skew between gated branches of a large tree by tens of picoseconds, which no
 # margin before it covers, and the top's long bus wires come out slower than their estimate. The
 # other cells are locked, so that only the new buffers and the cells that repair resized are
-# placed, and only their nets are routed again.
+# placed, and only their nets are routed again. The constraints are read again on the extracted
+# routes, so that the port budgets count from the extracted clock arrivals, as in sign-off. A
+# level can repair hold from its inputs with their minimum delay lowered by an allowance.
 foreach kind {setup hold} {
   if {![info exists route_repair_$kind]} {
     set route_repair_$kind 0
@@ -29,6 +31,7 @@ foreach kind {setup hold} {
 if {$route_repair_setup || $route_repair_hold} {
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
   extract_parasitics -for_timing
+  read_clocked_constraints $main_mode
   set masters [dict create]
   foreach inst [[design_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -38,7 +41,12 @@ if {$route_repair_setup || $route_repair_hold} {
     repair_timing -setup -setup_margin $route_setup_margin
   }
   if {$route_repair_hold} {
+    if {[info exists input_hold_allowance]} {
+      set inputs [delete_from_list [all_inputs -no_clocks] [get_ports $reset_port]]
+      set_input_delay {*}[at_mean_arrival $clock_port] -min -$input_hold_allowance $inputs
+    }
     repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+    read_clocked_constraints $main_mode
   }
 
   set touched [dict create]
