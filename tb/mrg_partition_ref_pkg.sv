@@ -78,8 +78,9 @@ package mrg_partition_ref_pkg;
       templates_dropped = 0;
       saturated = 0;
       reset_edges = 0;
-      released = 0;
-      // Nothing is known until a reset edge has acted
+      // The reset register inside the partition starts unknown in a netlist, so nothing is known until
+      // it has taken a low rst_n and a reset edge has acted
+      released = 1;
       compare_from = 64'sh3fff_ffff_ffff_ffff;
       foreach (template_word[s, e]) begin
         template_word[s][e] = '0;
