@@ -186,19 +186,29 @@ The pins lie on these edges and layers, as read from the committed abstract
      - 48.4 to 48.4
    * - North
      - ``scan_in``
-     - M5 (38)
+     - M5 (30)
      - 1.2 to 440.1
    * - North
      - ``scan_out``
-     - M5 (38)
+     - M5 (30)
      - 31.0 to 440.0
    * - South
      - ``insn_word``
      - M5 (3072)
      - 27.5 to 649.1
+   * - East
+     - ``scan_in``
+     - M4 (5), M6 (3)
+     - 84.3 to 84.7
+   * - East
+     - ``scan_out``
+     - M4 (4), M6 (4)
+     - 84.1 to 84.9
 
 Positions run from the southwest corner along each edge. No pin lies on the
-notch edges or the east edge.
+notch edges. The east pins, below the notch, are ``scan_in[37:30]`` and
+``scan_out[37:30]``, the chains of partition 3, which lies under the notch.
+The other chains' ports are on the north edge.
 
 The replies come from the far side of the pipeline and enter on the west,
 while the instruction words leave on the south edge toward the adjacent
