@@ -4,8 +4,10 @@
 # Sign-off found 392 ps of slew at SS, against the 320 ps limit, at the loads of one aligned-bus net
 # of 198 um driven by a BUFx3, where the flow's own timing of the same parasitics reads 205 ps: its
 # wire slew is the more pessimistic for long resistive nets. Slew is repaired once more on the
-# extracted parasitics with 40% of each limit kept in hand. Unchanged cells are locked, so that only
-# new and resized cells are placed, and only their nets are routed again.
+# extracted parasitics with 40% of each limit kept in hand, which buffers long nets from spine
+# registers and partition outputs. Unchanged cells are locked, so that only new and resized cells
+# are placed, and only their nets are routed again. The scan enable's nets and input hold are
+# repaired in the stages before.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 set masters [dict create]
@@ -29,6 +31,7 @@ foreach inst [[design_block] getInsts] {
     continue
   }
   incr changed
+  stage_note "ECO cell [$inst getName] [[$inst getMaster] getName]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
