@@ -406,24 +406,8 @@ package mrg_partition_ref_pkg;
           words_checked++;
           if (mask[0]) templates_checked++;
         end
-        if (differ != 0) fail(describe(k, s, seen, word[s], differ, word_valid[s]));
+        if (differ != 0) fail(describe_word(k, s, seen, word[s], differ, word_valid[s]));
       end
-    endfunction
-
-    function string describe(longint k, int s, logic [191:0] seen, logic [191:0] expected, logic [191:0] differ,
-                             bit sent);
-      string text;
-      text = $sformatf("cycle %0d slot %0d (%s):", k, s, sent ? "word" : "held word");
-      if (differ[63:0] != 0)
-        text = {text, $sformatf(" template %h expected %h", seen[63:0], expected[63:0])};
-      for (int j = 0; j < 4; j++)
-        if (differ[64 + 30 * j +: 30] != 0)
-          text = {text, $sformatf(" lane %0d data %h expected %h", j, seen[64 + 30 * j +: 30],
-                                  expected[64 + 30 * j +: 30])};
-      if (differ[188:185] != 0) text = {text, $sformatf(" hits %b expected %b", seen[188:185], expected[188:185])};
-      if (differ[190:189] != 0) text = {text, $sformatf(" winner %0d expected %0d", seen[190:189], expected[190:189])};
-      if (differ[191]) text = {text, $sformatf(" tag error %b expected %b", seen[191], expected[191])};
-      return text;
     endfunction
 
     function bit reading();
