@@ -28,7 +28,8 @@ SHAPE_TOLERANCE = 0.01
 PARTITION_MASTER = "mrg_partition"
 PARTITION_COUNT = 4
 
-# Port edges by level, first prefix that matches
+# Port edges by level, first pattern that matches the start of the name
+# Partition 3 lies under the notch, so its chains (scan_in and scan_out 30 to 37) leave on the east edge.
 PIN_EDGES = {
     "mrg_partition": [
         ("insn_", {"south"}),
@@ -40,6 +41,7 @@ PIN_EDGES = {
         ("insn_", {"south"}),
         ("clk", {"north"}),
         ("rst_n", {"north"}),
+        (r"scan_(in|out)\[3[0-7]\]$", {"east"}),
         ("scan_", {"north"}),
     ],
 }
@@ -312,8 +314,8 @@ def main():
         name = pin["name"].replace("\\", "")
         if side.startswith("notch"):
             on_notch += 1
-        for prefix, allowed in PIN_EDGES[args.level]:
-            if name.startswith(prefix):
+        for pattern, allowed in PIN_EDGES[args.level]:
+            if re.match(pattern, name):
                 checked += 1
                 if side not in allowed or distance > dbu:
                     misplaced.append(f"{name} ({side})")
@@ -328,7 +330,7 @@ def main():
         if notch_x is not None:
             east = [pin["name"] for pin in layout["pins"] if pin["use"] not in ("POWER", "GROUND")
                     and pin["location"] and pin["name"].startswith(("clk", "rst_n", "scan_"))
-                    and pin["location"][0] > notch_x]
+                    and nearest_edge(pin["location"], edges)[1] == "north" and pin["location"][0] > notch_x]
             judge("north_pins_east_of_notch_start", len(east), "", "none", not east)
 
     # Write the results
