@@ -210,7 +210,8 @@ A level's four files
     Runs in the finishing stage on the routed design, before fill. It must
     leave every net routed and end on the main mode's constraints. The
     partition's file pads hold in scan shift, and the top's repairs slew on the
-    extracted routes with 40% of each limit in hand.
+    extracted routes with 40% of each limit in hand. Repairs that a stage can
+    make belong in that stage, not here.
 
 The library calls no proc of a level. Your files can call its procs
 ``stage_fail``, ``stage_note``, ``design_block``, ``master_area`` and
@@ -239,7 +240,7 @@ Name                                          Read by                       Mean
 ``scan_flop_pattern``                         ``scan.tcl``                  flops that the swap replaces
 ``scan_twin_format``, ``scan_twin_pattern``   ``scan.tcl``                  their scan counterparts
 ``scan_exclude_pattern``                      ``scan.tcl``                  instances kept off the chains, empty for none
-``scan_enable_port``                          ``scan.tcl``, place, cts      scan enable port
+``scan_enable_port``                          ``scan.tcl``, place, cts, grt scan enable port, whose case analysis design repair lifts
 ``scan_in_port``, ``scan_out_port``           ``scan.tcl``, equivalence     chain ports, indexed by chain
 ``scan_chain_count``, ``scan_chain_limit``    ``scan.tcl``                  number of chains and most flops in one
 ``scan_enable_delay_buffers``                 cts                           optional count of delay buffers behind the enable's port buffer
@@ -248,6 +249,7 @@ Name                                          Read by                       Mean
 ``grt_repair_hold``                           global route                  optional, 0 skips hold repair on the global routes
 ``route_repair_setup``, ``route_repair_hold`` route                         optional repair on the extracted routes (off)
 ``route_setup_margin``, ``route_hold_margin`` route                         margins of that repair
+``input_hold_allowance``, ``reset_port``      route                         optional allowance in ps by which hold from the inputs is repaired beyond the margin, the input left out, with ``clock_port``
 ``utilization_over_rows``                     ``stage.tcl``                 optional utilization over the rows, not the core
 ``supply_voltage``, ``bump_size``             finish                        drop estimate, where ``bumps.toml`` exists
 ``block_power``                               finish                        power of each hardened block in the drop estimate
@@ -312,5 +314,6 @@ Target                 Check                                           Output
 ``make flat-timing`` times the top with every partition copy at SS and FF in
 both modes, with its logs in ``build/mrg_top``. ``make signoff`` rebuilds both
 levels to GDS and runs the sign-off command and the project's own checks on
-each. ``make handoff`` collects the views of every level in
+each. It runs every step even after one fails, prints one line a step with
+its log in ``build/signoff_steps``, and fails when any step failed. ``make handoff`` collects the views of every level in
 ``build/handoff``.

@@ -541,8 +541,8 @@ signed off alone.
 
 A request on ``cfg_req_*`` is captured by the partition's input register at
 edge e. A write then acts at edge e + 1, its default fields at e + 2. A
-template write acts only while the captured ``traffic_enable`` is 0, and is
-dropped otherwise. A read's response is on ``cfg_rsp_*`` after edge e + 2,
+template write acts only when the ``traffic_enable`` captured at the same
+edge e is 0, and is dropped otherwise. A read's response is on ``cfg_rsp_*`` after edge e + 2,
 and holds the register value after edge e + 1. A read of an address with bit
 10 set returns 0. ``traffic_enable`` also selects the owner of the template
 memory port, lookups while it is 1 and configuration while it is 0. The
