@@ -22,3 +22,6 @@ p17,7fb1ef2,mrg_top,route,SS,func,77.0,0,6.9,4,0,24878,126704,,runs/p17-no-overf
 p17,357de71,mrg_top,signoff,SS,func,95.4,0,-2.9,0,0,25061,126704,,runs/p17-no-overflow.rst
 p17,fb5ddd5,mrg_partition,signoff,SS,func,71.7,0,6.6,0,0,18421,12519,49.7,runs/p17-no-overflow.rst
 p17,fb5ddd5,mrg_top,signoff,SS,func,95.4,0,4.9,0,0,25064,126704,,runs/p17-no-overflow.rst
+p18,dc264a6,mrg_top,finish,SS,func,35.0,0,7.3,1,,,126704,,runs/p18-release-1.1.rst
+p18,ec4e3cf,mrg_partition,signoff,SS,func,71.7,0,6.6,0,0,18421,12519,49.7,runs/p18-release-1.1.rst
+p18,ec4e3cf,mrg_top,signoff,SS,func,65.7,0,6.5,0,0,25218,126704,,runs/p18-release-1.1.rst
