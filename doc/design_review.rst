@@ -289,7 +289,8 @@ integration notes once the top routed with it.
        integration notes and the specification's edge table follow. Chain
        numbering, order and lengths are unchanged, since the partition's
        chains are stitched inside it.
-     - ``make check-floorplan`` (port sides, seen failing with these ports
-       moved to the south edge), ``make scan-shift``, sign-off's slack check
-       of the top in ``shift``, ``make stage-margins``
+     - ``make check-floorplan`` and ``make measure`` (port sides, each seen
+       failing with these ports moved to the south edge), ``make scan-shift``,
+       sign-off's slack check of the top in ``shift``, ``make stage-margins``
+       (run p18)
 
