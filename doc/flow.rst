@@ -175,10 +175,14 @@ compares the worst slack rather than WNS, because WNS reads 0 whenever timing
 is met. ``make correlate-slack`` holds the global-route estimate within 25 ps
 of extraction at the 90th percentile of the 500 worst setup endpoints.
 
-On the partition, run p09 put placement, the clock tree and global routing
-21.2, 0.6 and 10.5 ps from the extracted slack. On the top, global routing
-lies 86.2 ps below it (run p14), because the route stage repairs setup again
-on the extracted routes, and the miss stands in ``signoff/pending``. The
+At release 1.1 (run p18), placement, the clock tree and global routing lie
+23.0, -19.7 and -7.4 ps from the extracted slack in the partition, and 29.0,
+-8.1 and -12.0 ps in the top. A long port path that the placement estimate
+prices above its routed delay can set a stage's worst slack on its own, as
+partition 3's scan outputs did on the top before they moved to the east edge
+(run p17). The route and finishing stages read the constraints again once the
+routes are extracted, so that the port budgets count from the extracted clock
+arrivals, as sign-off's do. The
 repair margins inside the stages are separate from these. The clock tree
 stage repairs setup with 10 ps and hold with 5 ps to spare, global routing
 both with 5 ps, and the route stage with ``route_setup_margin`` and
