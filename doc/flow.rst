@@ -149,7 +149,8 @@ A fourth fit on the p06 layout moved the layer values by up to 6%, which is
 the spread from one layout to the next, so the table was left as it is. On
 the top neither a fit on its own routes (run p12) nor estimates priced by the
 extraction rules (run p13) came within 25 ps, and neither was taken into the
-flow. The top's correlation stays open in ``signoff/pending``.
+flow. The top's correlation was met later with the partition's table, at
+13.9 ps in run p16 and 11.7 ps in run p18.
 
 Stage margins
 -------------
