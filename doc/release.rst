@@ -1,15 +1,119 @@
-Chiffchaff-MRG release 1.0
-==========================
+Chiffchaff-MRG release notes
+============================
 
-Release 1.0 of Chiffchaff-MRG is the commit tagged ``v1.0``. Its flow,
-layouts and committed views are those of commit ``e3378d1``, and the commits
-after it add documents and run records only. It delivers the top level ``mrg_top`` with its four ``mrg_partition`` copies as
-one hard block, built on ASAP7 for 1.06 GHz, and the flow library that builds
-it. The hand-off views are built by ``make handoff`` and described in the
-integration notes.
+Each release delivers the top level ``mrg_top`` with its four
+``mrg_partition`` copies as one hard block, built on ASAP7 for 1.06 GHz, and
+the flow library that builds it. A release is named by its commit. The
+hand-off views are built by ``make handoff`` and described in the integration
+notes.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``ec4e3cf``. Its layouts, flow and committed views are
+those of that commit, and the commits after it add documents and run records
+only. It meets every target of the requirements at both levels, item 11
+included, with no global-route overflow at either level, and ``signoff/pending``
+is empty.
 
 Sign-off
---------
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff``, run p18
+     - Release bars (``--release``), same layouts
+   * - ``mrg_partition``
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed, its faults caught and the record within 2%
+   * - ``mrg_top``
+     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 32 checks passed, its nine faults caught and the record within 2%
+
+Both levels are judged in func and shift at SS, TT and FF on extracted
+parasitics. The partition's setup slack is +71.7 ps and its hold slack
++6.6 ps, the top's +65.7 ps and +6.5 ps. Every other step of ``make signoff``
+passed on the same layouts: scan shift on all 38 chains, the measurements,
+flat timing at SS and FF in both modes (setup +62.2 ps, hold +7.0 ps between
+registers), SRAM input hold (55.3 ps in the partition, 57.9 ps at the top),
+the stage margins of both levels (the top's clock tree stage 8.1 ps from the
+extracted slack, against 35 ps) and the slack correlation (15.7 ps and
+11.7 ps at the 90th percentile).
+
+Clean clone
+~~~~~~~~~~~
+
+Each run started from a fresh clone of ``ec4e3cf`` with an empty build
+folder, on this machine, one after the other in the same clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Time
+     - Result
+   * - ``.ci/run`` (``make test``, empty ``HOME``)
+     - 11.3 min
+     - ``ci: 18 passed, 0 failed``
+   * - ``make signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
+     - 76 min
+     - every step passed (``signoff: 0 steps failed``)
+   * - ``signoff run signoff/mrg_partition.toml --release``
+     - 21 min
+     - ``SIGNOFF PASS mrg_partition: 31 passed; not applicable: frozen, antenna, levels``
+   * - ``signoff run signoff/mrg_top.toml --release``
+     - 65 min
+     - ``SIGNOFF FAIL mrg_top: 31 passed; failed: levels``, because it read a
+       failed partition run of an experiment beside it (run p18)
+   * - ``signoff run signoff/mrg_partition.toml --release``, again
+     - 10 min
+     - ``SIGNOFF PASS mrg_partition: 31 passed; not applicable: frozen, antenna, levels``
+   * - ``signoff run signoff/mrg_top.toml --release``, again
+     - 69 min
+     - ``SIGNOFF PASS mrg_top: 32 passed; not applicable: frozen, antenna``
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Global routing ends with no overflow at either level (run p17): the
+  partition keeps more of M2 and M3 back for the detailed router, and the
+  top drops the aligned bus into the spine band from a buffer above each
+  spine register. The aligned bus's layers are left to the router.
+- The scan ports of partition 3, which lies under the notch, are on the east
+  edge below the notch instead of the north edge. Their 400 um routes had set
+  the top's clock tree stage, which now lies within its margin (item 11).
+  The pin table of the integration notes changed with them, and the top's
+  LEF and Liberty are new. The partition's views are those of run p17.
+- The scan enable's slew is repaired at placement and global routing, and
+  hold from the top's inputs in the route stage, instead of in the top's
+  ECO, which now only repairs slew on the extracted routes (15 buffers).
+- The flow reads the constraints again on the extracted routes, so that the
+  port budgets count from the extracted clock arrivals.
+- The partition is signed off with a bench of its own, which catches the
+  two lost-reset mutants that the top's bench could not reach.
+- ``make signoff`` runs every step and prints one line a step.
+
+Open items
+~~~~~~~~~~
+
+- The top's three surviving clock-gate mutants only save power and are
+  caught by ``make gating-check``, which the sign-off bench cannot hold.
+- The top's zero global-route overflow is not shown to be robust to small
+  floorplan changes (runs p17 and p18).
+- The SRAM views are typical only, so every figure that rests on them is an
+  estimate.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``a9c1647``. Its flow, layouts and
+committed views are those of commit ``e3378d1``, and the commits after it add
+documents and run records only.
+
+Sign-off
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +141,7 @@ outline target, the floorplan and scan checks, the slack correlation (13.2 ps
 and 13.9 ps at the 90th percentile) and the stage margins.
 
 Clean clone
------------
+~~~~~~~~~~~
 
 Each run below started from a fresh clone of the repository with an empty
 build folder, on this machine.
@@ -81,7 +185,7 @@ top was rebuilt from the same clone's stages, of which only the finishing
 stage and the views changed.
 
 Open items
-----------
+~~~~~~~~~~
 
 - Global routing ends with 2 tracks over on 2 gcell edges at the top and 1
   track over on 1 edge at the partition, against none. The detailed router
@@ -95,12 +199,12 @@ Open items
   estimate.
 
 After release 1.0
------------------
+~~~~~~~~~~~~~~~~~
 
 Run p17 changed the flow and both layouts after release 1.0, and was signed
 off from a clean clone at commit ``fb5ddd5``: SIGNOFF PASS at both levels
 (30 checks in the partition, 31 in the top), with the project's own checks
-passing on the same layouts. It is not tagged as a release.
+passing on the same layouts. It was no release; release 1.1 followed it.
 
 - The top's aligned bus had been held to M6 and M7 on one of its 552 nets
   only, because the nets reached the layer-range command as separate

@@ -7,52 +7,51 @@ switch pipeline. It takes the replies of 12 shared memory clusters, aligns
 them in time with programmable delay lines, and sends one 192-bit
 instruction word per cycle to each of 16 match-action processor slots. It is
 built for ASAP7 at 1.06 GHz as a top level, `mrg_top`, that holds four copies
-of one hardened partition, `mrg_partition`. Release 1.0 is described in
-`doc/release.rst`.
+of one hardened partition, `mrg_partition`. Releases 1.0 and 1.1 are
+described in `doc/release.rst`.
 
 ## Targets and results
 
-The figures come from run p17, unless another run is named: the whole
-`make signoff` of both levels in a clean clone at commit `fb5ddd5`, in which
-both levels ended SIGNOFF PASS, with the project's own checks on the same
-layouts. The layouts, flow and committed views are those of `fb5ddd5`, and
-later commits change documents and records only. Release 1.0 (run p16,
-`doc/release.rst`) is the previous signed-off state; run p17 cleared the
-global-route overflow of both levels after it, and left one stage margin of
-item 11 open on the top.
+The figures come from run p18, unless another run is named: release 1.1, the
+whole `make signoff` of both levels in a fresh clone at commit `ec4e3cf`, in
+which every step passed and both levels ended SIGNOFF PASS, and the release
+bars (`signoff run --release`) on the same layouts, which both levels passed
+(31 checks in the partition, 32 in the top). The layouts, flow and
+committed views are those of `ec4e3cf`, and later commits change documents
+and records only. Every target below is met.
 
 | Target (from the requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Instruction words per cycle | 16 | 16.000 | bench `+test=workload`, p17 | met |
-| Latency, reply port to word port, D = 1 | at most 9 cycles | 8 | bench `+test=workload`, p17 | met |
-| Partition cells | about 23,000 (ceiling 46,000) | 14,372 synthesized, 18,421 placed | p17 | under plan |
-| Top's own cells | about 12,000 (ceiling 24,000) | 7,445 synthesized, 25,064 placed | p17 | see note |
-| Whole block cells | about 104,000 | 98,748 placed | p17 | met |
-| Partition outline | 12,250 to 12,800 um2 | 12,519 um2 (156.114 by 80.190 um) | p17, sign-off's goals | met |
-| Top bounding box | at most 156,500 um2 | 152,045 um2 (675.216 by 225.180 um) | p17, sign-off's goals | met |
+| Instruction words per cycle | 16 | 16.000 | bench `+test=workload`, p18 | met |
+| Latency, reply port to word port, D = 1 | at most 9 cycles | 8 | bench `+test=workload`, p18 | met |
+| Partition cells | about 23,000 (ceiling 46,000) | 14,372 synthesized, 18,421 placed | p18 | under plan |
+| Top's own cells | about 12,000 (ceiling 24,000) | 7,445 synthesized, 25,218 placed | p18 | see note |
+| Whole block cells | about 104,000 | 98,902 placed | p18 | met |
+| Partition outline | 12,250 to 12,800 um2 | 12,519 um2 (156.114 by 80.190 um) | p18, sign-off's goals | met |
+| Top bounding box | at most 156,500 um2 | 152,045 um2 (675.216 by 225.180 um) | p18, sign-off's goals | met |
 | `LANE_SPAN` | 8 to 12 | 12 | specification, Measured size | met |
-| Partition setup and hold, func and shift, SS/TT/FF, extracted | no violation | setup +71.7 ps (SS), hold +6.6 ps (FF) | p17 | met |
-| Top setup and hold, func and shift, SS/TT/FF, extracted | no violation | setup +95.4 ps (SS), hold +4.9 ps (FF) | p17 | met |
-| Flat timing across the hierarchy, SS and FF, both modes | no violation | setup +62.2 ps (SS), hold +6.2 ps (FF), between registers and macros of both levels | p17, `make flat-timing` | met |
-| Placed setup at SS in func, both levels | WNS -47 ps or better | 0 (worst slack +85.2 ps partition, +62.4 ps top with 50 ps held for the tree) | p17 | met |
+| Partition setup and hold, func and shift, SS/TT/FF, extracted | no violation | setup +71.7 ps (SS), hold +6.6 ps (FF) | p18 | met |
+| Top setup and hold, func and shift, SS/TT/FF, extracted | no violation | setup +65.7 ps (SS), hold +6.5 ps (FF) | p18 | met |
+| Flat timing across the hierarchy, SS and FF, both modes | no violation | setup +62.2 ps (SS), hold +7.0 ps (FF), between registers and macros of both levels | p18, `make flat-timing` | met |
+| Placed setup at SS in func, both levels | WNS -47 ps or better | 0 (worst slack +85.2 ps partition, +93.1 ps top with 50 ps held for the tree) | p18 | met |
 | Setup and hold uncertainty, derates | 28 ps, 8 ps, 5% (10% on the SRAMs) | as required | SDC, sign-off's sdc check | met |
 | Port budgets | 470, 380, 380 ps at the top | as required | SDC, sign-off's sdc check | met |
-| Partition 2:1 at 46% utilization | 46% | 46.4% at the floorplan, core 2.001:1 | p17, `make measure` | met |
-| Top 3:1 with a northeast notch of a third by a half | | 2.999:1, notch 225.1 by 112.6 um | p17, `make measure` | met |
-| Channels between partitions | at most 12 um | 10.21 um | p17, `make measure` | met |
-| SLVT share per level | at most 32% | 0% at both levels | p17, `make measure` | met |
+| Partition 2:1 at 46% utilization | 46% | 46.4% at the floorplan, core 2.001:1 | p18, `make measure` | met |
+| Top 3:1 with a northeast notch of a third by a half | | 2.999:1, notch 225.1 by 112.6 um | p18, `make measure` | met |
+| Channels between partitions | at most 12 um | 10.21 um | p18, `make measure` | met |
+| SLVT share per level | at most 32% | 0% at both levels | p18, `make measure` | met |
 | Layers | partition M1-M6, top M1-M7, M8-M9 power | as required | sign-off's routing check, `make check-floorplan` | met |
-| Partition static IR drop | 1% of the 3% | 0.48% | p17 | met |
-| Top static IR drop | 2% of the 3% | 1.56%, each partition copy loaded with its own workload power | p17 | met |
-| Scan chains | 8 a partition, 6 in the top, at most 500 flops | 8 of 451 to 452, 6 of 484 to 485; shift simulation passes on all 38 | p17, `make scan-shift` | met |
-| Control outputs known after reset, four-state | no unknown | none over ten runs | `make trace-check`, CI at `fb5ddd5` | met |
-| Clock gates idle when their group has nothing to load | required | no stray pulse on 446 gated clocks over three runs | `make gating-check`, CI at `fb5ddd5` | met |
-| Line and branch coverage of the testbench | at least 90% | 100% and 100% at both levels | p17 | met |
-| DRC, LVS and routing, both levels | clean | no judged DRC marker, LVS clean, no router violation, no open or short | p17 | met |
-| Power on the workload at TT | none set | 25.3 mW a partition (18.0 mW in its SRAMs); 193.2 mW the whole block | p17 | reported |
-| Global-route overflow | none | none at either level (2 tracks at the top and 1 in the partition in p16) | p17, `tools/logs/p17_global_route.txt` | met |
-| Estimated against extracted slack, 500 worst endpoints | 25 ps at the 90th percentile | 15.7 ps partition, 11.3 ps top | p17 | met |
-| Stage setup margins (placement, clock tree, global route) | within 47, 35, 25 ps | partition 23.0, -19.7, -7.4 ps; top -33.6, **-57.1**, -13.6 ps | p17 | **open** on the top's clock tree stage |
+| Partition static IR drop | 1% of the 3% | 0.51% | p18 | met |
+| Top static IR drop | 2% of the 3% | 1.55%, each partition copy loaded with its own workload power | p18 | met |
+| Scan chains | 8 a partition, 6 in the top, at most 500 flops | 8 of 451 to 452, 6 of 484 to 485; shift simulation passes on all 38 | p18, `make scan-shift` | met |
+| Control outputs known after reset, four-state | no unknown | none over ten runs | `make trace-check`, CI at `ec4e3cf` | met |
+| Clock gates idle when their group has nothing to load | required | no stray pulse on 446 gated clocks over three runs | `make gating-check`, CI at `ec4e3cf` | met |
+| Line and branch coverage of the testbench | at least 90% | 100% and 100% at both levels, the partition's by its own bench | p18 | met |
+| DRC, LVS and routing, both levels | clean | no judged DRC marker, LVS clean, no router violation, no open or short | p18 | met |
+| Power on the workload at TT | none set | 24.4 mW a partition on its own bench (18.0 mW in its SRAMs); 189.7 mW the whole block | p18 | reported |
+| Global-route overflow | none | none at either level | p18 | met |
+| Estimated against extracted slack, 500 worst endpoints | 25 ps at the 90th percentile | 15.7 ps partition, 11.7 ps top | p18 | met |
+| Stage setup margins (placement, clock tree, global route) | within 47, 35, 25 ps | partition 23.0, -19.7, -7.4 ps; top 29.0, -8.1, -12.0 ps | p18 | met |
 
 The partition's cells are under the plan because the lane selects and merge
 synthesize smaller than estimated. The top's placed count includes 4,332
@@ -66,36 +65,35 @@ judged by the top's own sign-off timing, against its own registers.
 
 ## Open items
 
-- Item 11 on the top: the clock tree stage's worst setup slack at SS
-  (38.9 ps) lies 57.1 ps below the extracted 96.0 ps, against its written
-  margin of 35 ps. Release 1.0 met it (8.0 ps). With the aligned bus
-  dropped into the spine band from above, the routed top's worst setup rose
-  by about 50 ps, and the clock tree stage's reading did not follow. That
-  stage prices the 400 um `scan_out` paths from
-  `u_partition_3` at the partition's fitted 44.4 ohm per um, where they
-  route on M4 to M6. Placement values fitted to the top, repair to 60 ps at
-  that stage and clock wires priced from M5 did not bring it within the
-  margin (run p17). Listed in `signoff/pending`.
-- The top's zero global-route overflow is not robust: the aligned bus's
-  drop buffers 5 to 10 um lower or 6 um higher left 4 to 8 tracks (run p17).
-- Surviving mutants: the three in the top (clock-gate enables of the drain
-  counter, a spine payload register and the request register) only save
-  power and are caught by `make gating-check`, which the sign-off bench
-  cannot hold because it may not reach inside the design. The two in the
-  partition (lost resets of `lane_error` and `traffic_enabled`) cannot be
-  seen through the top, which clears the bus valids and the traffic enable
-  two edges before a partition leaves reset. Equivalence from reset was not
-  proved: the checker gave no answer within about 1,400 s on the flat top,
-  and its counterexamples on the partition alone need inputs that the top
-  never drives (`tools/logs/p16_mutant_equiv.txt`).
+`signoff/pending` is empty at release 1.1. These limits and weaknesses stand:
+
+- The top's zero global-route overflow is not shown to be robust: in run p17
+  the aligned bus's drop buffers 5 to 10 um lower or 6 um higher left 4 to 8
+  tracks, and in run p18 moving partition 3's scan ports alone left 1 track,
+  which the next layout, with the scan enable repaired at placement, did not
+  have.
+- Surviving mutants of the top: three clock-gate enables (the drain counter,
+  a spine payload register and the request register) only save power and
+  are caught by `make gating-check`, which the sign-off bench cannot hold
+  because it may not reach inside the design. Equivalence from reset was not
+  proved (no answer within about 1,400 s on the flat top,
+  `tools/logs/p16_mutant_equiv.txt`).
+- The partition's own bench catches the lost resets of the lane error flag
+  only with a reset of one cycle at the partition's port, which the top never
+  gives (it holds `rst_n` low for at least 8 cycles). The interface allows it.
+- The top keeps an ECO: slew is repaired once more on the extracted routes
+  (15 buffers in run p18), because sign-off reads slew on long resistive nets
+  above the flow's estimate.
+- The route stage repairs hold from the inputs with a 6 ps allowance for the
+  difference between sign-off's extraction and the flow's (run p18).
 - If a slot's reference cluster is itself set one cycle off while lookups
   arrive far apart, its lone reply is sent as a word and the errors fall on
   the aligned lanes. The specification states this limit of the tag check.
 - Flat timing judges register and macro paths only. Port paths depend on
   which register the budgets count from and are judged by the top's own
   sign-off timing.
-- `signoff run --release` was not run on the layouts of run p17, since its
-  bars fail while an item stays in `signoff/pending`.
+- The SRAM views are typical only, so every figure that rests on them is an
+  estimate.
 
 ## Using the repository
 
@@ -114,7 +112,7 @@ steps they run. Every command that names those four tools is in `tools/`.
 | `make abstract LEVEL=mrg_partition ABSTRACT_STAGE=final` | LEF and SS, TT and FF timing views |
 | `make handoff` | builds both levels and collects their GDS, LEF, Liberty, netlist, SPEF, SDC and scan order into `build/handoff` |
 | `make update-handoff` | copies the rebuilt LEF and Liberty into `handoff/`, which sign-off holds equal to the rebuilt ones |
-| `make signoff` | builds both levels to GDS and runs the whole sign-off and the project's own checks |
+| `make signoff` | builds both levels to GDS and runs the whole sign-off and the project's own checks, every step, one line a step |
 | `make equiv LEVEL=mrg_partition` | proves the synthesized and placed netlists equal to the RTL |
 | `make check-floorplan`, `make measure` | hold a level to the floorplan, scan and outline targets |
 | `make scan-shift`, `make flat-timing`, `make sram-hold` | scan shift simulation, flat timing, SRAM input hold |
@@ -132,8 +130,8 @@ model, the flow-library check, the clock gating checks, the placement of the par
 equivalence proof, floorplan check and scan shift simulation, each seen
 failing once on a damaged input, and the early sign-off checks of both
 levels. It ends with a line
-`ci: N passed, N failed`. In a clean clone at commit `fb5ddd5`, with an empty
-`HOME`, it took 15.4 minutes here and ended `ci: 18 passed, 0 failed`.
+`ci: N passed, N failed`. In a fresh clone at commit `ec4e3cf`, with an empty
+`HOME`, it took 11.3 minutes here and ended `ci: 18 passed, 0 failed`.
 
 Stages are redone when the content of their inputs changes. Results go to
 `build/`, which is not part of the repository.
@@ -148,7 +146,7 @@ Stages are redone when the content of their inputs changes. Results go to
 - `doc/integration.rst`, notes for chip integration, with the pins, supply,
   clock delays and scan order of the hand-off
 - `doc/flow.rst`, a guide to the flow library for the next block
-- `doc/release.rst`, the release note of release 1.0
+- `doc/release.rst`, the release notes of releases 1.0 and 1.1
 - `handoff/`, the committed LEF and Liberty of both levels
 - `runs/`, the run table and a record of each run that decided something
 - `signoff/pending`, what is not met yet, with its figure
