@@ -131,7 +131,9 @@ equivalence proof, floorplan check and scan shift simulation, each seen
 failing once on a damaged input, and the early sign-off checks of both
 levels. It ends with a line
 `ci: N passed, N failed`. In a fresh clone at commit `ec4e3cf`, with an empty
-`HOME`, it took 11.3 minutes here and ended `ci: 18 passed, 0 failed`.
+`HOME`, it took 11.3 minutes here and ended `ci: 18 passed, 0 failed`, and at
+`ca2911f`, whose later commits change this line only, 12.5 minutes with the
+same result.
 
 Stages are redone when the content of their inputs changes. Results go to
 `build/`, which is not part of the repository.
