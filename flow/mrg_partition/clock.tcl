@@ -1,22 +1,16 @@
 # Partition clock tree
 
 # Tree cells and limits
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# LVT buffers and gates take the register insertion from about 297 to 188 ps at SS, and six levels
+# down to five.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_gate_cell ICGx2_ASAP7_75t_L
 set clock_max_skew 30
 
-# SRAM clock lead
-# Each SRAM is clocked ahead of the registers that drive it, so that its 55 ps hold and the 8 ps
-# uncertainty are covered at FF without a chain of hold buffers on every input. The lead is aimed at
-# 70 ps at FF and kept above 66 ps, which leaves 3 ps over the 63 ps needed for what routing moves.
-# At SS the lead is about twice as long and costs the merge into the SRAM address the same. It must
-# stay under about 140 ps there, or the read data, 218 ps after the SRAM clock, miss hold at the word
-# registers.
-set sram_clock_lead 70
-set sram_clock_lead_floor 66
-set sram_branch_buffer BUFx12f_ASAP7_75t_R
-set sram_pin_buffer BUFx6f_ASAP7_75t_R
-set sram_trim_buffer BUFx2_ASAP7_75t_R
+# SRAM branch cells
+set sram_branch_buffer BUFx12f_ASAP7_75t_L
+set sram_pin_buffer BUFx12f_ASAP7_75t_L
 
 # Price clock wires on M5
 set_wire_rc -clock -layer M5
@@ -34,48 +28,31 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Speed up the clock gates
+# Every gate heads a branch of the tree, and synthesis gave the smallest RVT one.
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_ASAP7_75t_R [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+  }
+}
+
 # Build the register tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set clock_tree_built 1
 estimate_parasitics -placement
 
-# Sample the registers for their mean arrival at FF
-# A sample of 64 follows the mean of all within about a picosecond, and is taken again after every trim.
-set registers {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set inst [$block findInst [get_full_name [get_property $pin instance]]]
-  if {![[$inst getMaster] isBlock]} {
-    lappend registers $pin
-  }
-}
-set step [expr {max(1, [llength $registers] / 64)}]
-set sample {}
-for {set i 0} {$i < [llength $registers]} {incr i $step} {
-  lappend sample [lindex $registers $i]
-}
-
-proc sample_mean {} {
-  set total 0.0
-  foreach pin $::sample {
-    set total [expr {$total + [clock_pin_arrival $pin $::fast_corner]}]
-  }
-  return [expr {$total / [llength $::sample]}]
-}
-
 # Branch the SRAM clocks off the root
 # For each SRAM, a buffer beside the root buffer takes the root net with one pin and no wire, and
 # drives one wire to a buffer at the SRAM clock pin, so the pin's 25 fF never sits at the end of a
 # long wire. The register tree stays as it was built.
-set root_net [[$block findBTerm clk] getNet]
+set root_net [[$block findBTerm $clock_port] getNet]
 set root_buffer [[lindex [$root_net getITerms] 0] getInst]
 lassign [$root_buffer getLocation] root_x root_y
 set branch_net [[$root_buffer getFirstOutput] getNet]
-
 set driver_master [[ord::get_db] findMaster $sram_branch_buffer]
 set pin_master [[ord::get_db] findMaster $sram_pin_buffer]
-set sram_buffers {}
+set index 0
 foreach pin $sram_clock_pins {
-  set index [llength $sram_buffers]
   set driver [odb::dbInst_create $block $driver_master sram_clkdrv_$index]
   $driver setLocation $root_x $root_y
   $driver setPlacementStatus PLACED
@@ -100,50 +77,56 @@ foreach pin $sram_clock_pins {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
-
   [$buffer findITerm A] connect $driver_net
-  lappend sram_buffers [list $sram $buffer]
-}
-estimate_parasitics -placement
-
-# Trim each lead to the target
-# Each trim buffer goes ahead of the SRAM's own and adds 10 to 15 ps at FF. One that would take the
-# lead under the floor is taken out again.
-foreach pair $sram_buffers {
-  lassign $pair sram buffer
-  set sram_name [$sram getName]
-  set pin [get_pins $sram_name/clk]
-  set input [$buffer findITerm A]
-  lassign [$buffer getLocation] x y
-  set lead [expr {[sample_mean] - [clock_pin_arrival $pin $fast_corner]}]
-  set count 0
-  while {$lead > $sram_clock_lead} {
-    set feed [$input getNet]
-    set name "[$buffer getName]_trim$count"
-    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $sram_trim_buffer] $name]
-    set trim_net [odb::dbNet_create $block ${name}_net]
-    $trim_net setSigType CLOCK
-    $input disconnect
-    $input connect $trim_net
-    [$trim findITerm Y] connect $trim_net
-    [$trim findITerm A] connect $feed
-    $trim setLocation $x $y
-    $trim setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set trimmed [expr {[sample_mean] - [clock_pin_arrival $pin $fast_corner]}]
-    if {$trimmed < $sram_clock_lead_floor} {
-      $input disconnect
-      $input connect $feed
-      odb::dbInst_destroy $trim
-      odb::dbNet_destroy $trim_net
-      estimate_parasitics -placement
-      break
-    }
-    set lead $trimmed
-    set input [$trim findITerm A]
-    incr count
-  }
-  puts [format "SRAM %s: %d trim buffers, lead %.1f ps at %s" $sram_name $count $lead $fast_corner]
+  incr index
 }
 global_connect
 estimate_parasitics -placement
+
+# Find the registers that launch data into an SRAM
+proc feeding_registers {net {depth 6}} {
+  set registers {}
+  if {$depth == 0} {
+    return $registers
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend registers $inst
+    } elseif {![$master isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend registers {*}[feeding_registers [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# Report each SRAM's lead over its launch registers
+# The branch has three buffers against the register tree's five, so an SRAM leads its earliest
+# launch register by about 30 ps at FF. Their clock-to-output and the address and data logic make up
+# the rest of the SRAM's 55 ps hold, which the SRAM hold check holds to at every corner.
+foreach pin $sram_clock_pins {
+  set sram [$pin getInst]
+  set launchers {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+      lappend launchers {*}[feeding_registers [$iterm getNet]]
+    }
+  }
+  foreach corner [list $slow_corner $fast_corner] {
+    set earliest 1e30
+    foreach inst [lsort -unique $launchers] {
+      set earliest [expr {min($earliest, [clock_pin_arrival [get_pins [$inst getName]/CLK] $corner])}]
+    }
+    set arrival [clock_pin_arrival [get_pins [$sram getName]/clk] $corner]
+    puts [format "SRAM %s: clock at %.1f ps, lead %.1f ps over %d launch registers at %s" [$sram getName] \
+      $arrival [expr {$earliest - $arrival}] [llength [lsort -unique $launchers]] $corner]
+  }
+}

@@ -123,6 +123,27 @@ for {set slot 0} {$slot < $slot_count} {incr slot} {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Move the clock pin to the middle of the north edge
+# The tree's root then stands between the two pairs of slots, and the top reaches every copy's pin
+# from the band above the partition row at the same offset. The other pins keep their places, which
+# the top's bus plan follows.
+set die_top [[$block getDieArea] yMax]
+set used {}
+foreach bterm [$block getBTerms] {
+  lassign [$bterm getFirstPinLocation] found x y
+  if {$found && $y >= $die_top - 1000 && [$bterm getName] ne $clock_port} {
+    lappend used $x
+  }
+}
+set track [[[ord::get_db_tech] findLayer $pin_layer_vertical] getPitch]
+set middle [expr {round($die_width / 2.0 * $dbu)}]
+set clock_x [expr {[lindex $used 0] + round(double($middle - [lindex $used 0]) / $track) * $track}]
+for {set step 1} {$clock_x in $used} {incr step} {
+  set clock_x [expr {$clock_x + ($step % 2 ? $step : -$step) * $track}]
+}
+place_pin -pin_name $clock_port -layer $pin_layer_vertical \
+  -location [list [expr {double($clock_x) / $dbu}] $die_height] -force_to_die_boundary
+
 # Insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -37,10 +37,15 @@ set pin_strip_width 3.24
 set top_signal_layer M6
 set top_supply_layer M6
 
+# Clock wires on the two upper layers
+# M5 and M6 have less resistance than M4, M6 about half, and carry fewer signals.
+set clock_layers M5-M6
+
 # Ports
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set north_ports {clk rst_n scan_en traffic_enable bus_* cfg_*}
+set clock_port clk
 set word_port insn_word
 set word_bits 192
 

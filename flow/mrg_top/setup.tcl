@@ -145,6 +145,9 @@ set grt_setup_margin 25
 # routed design did not need. Hold is repaired behind the clock tree, and once more on the
 # extracted routes, where the skew between gated branches left a few scan links up to 12 ps short
 # at FF. That second repair takes only the ends under its margin, about a dozen.
+# With grt_repair_hold at 0 the global-route stage runs no hold repair of its own, but its setup
+# repair still mends the hold misses that it finds on the global routes. It did so in three rounds,
+# the last stopped at the repair's buffer limit, and added 1,095 hold buffers in release 1.1 (run p19).
 set grt_repair_hold 0
 set route_repair_hold 1
 # Setup is repaired once more on the extracted routes, because the spine and hop wires of up to 480
