@@ -123,6 +123,45 @@ proc save_stage {stage} {
   stage_note "saved $stage"
 }
 
+# Hold repair with the level's delay cells
+# The kit's hold cells are barred for synthesis and every other repair, with the other cells of
+# fractional drive, and are let in for hold repair alone where the level names them.
+proc repair_hold {args} {
+  if {[info exists ::hold_cells]} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+  }
+  repair_timing -hold {*}$args
+  if {[info exists ::hold_cells]} {
+    set_dont_use [get_lib_cells $::hold_cells]
+  }
+}
+
+# Slow the port buffers of inputs that miss hold
+# Each buffer of the given input ports that drives one pin within the reach, in um, becomes the given
+# cell, which is slower and keeps the buffer at the port.
+proc slow_port_buffers {ports cell reach} {
+  set dbu [[design_block] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  set slowed 0
+  foreach port [get_ports $ports] {
+    set net [[[design_block] findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set load [[$inst getFirstOutput] getNet]
+      set box [$load getTermBBox]
+      if {[llength [$load getITerms]] == 2 && [$box getDX] + [$box getDY] <= $reach * $dbu} {
+        $inst swapMaster $master
+        incr slowed
+      }
+    }
+  }
+  estimate_parasitics -placement
+  stage_note "$slowed port buffers changed to $cell"
+}
+
 # Hold buffers that repair added
 proc hold_buffer_count {} {
   set count 0

@@ -84,3 +84,17 @@ set place_setup_margin 47
 set cts_setup_margin 35
 # The global routes estimate within the 25 ps that the correlation check allows.
 set grt_setup_margin 25
+
+# Hold repair stages
+# The global routes misjudge the skew between neighbouring scan flops, and hold repaired on them took
+# 365 buffers on scan links that the extracted routes did not need. Hold is repaired behind the tree
+# and once more on the extracted routes, for the ends under the margin alone.
+set grt_repair_hold 0
+set route_repair_hold 1
+set route_hold_margin 5
+
+# Hold cells
+# The kit's hold cells give more delay for their width than buffers. HB1xp67 matches BUFx2 at FF on
+# 80% of its width, and HB4xp67 gives 2.6 times its delay on 1.4 times its width, so a port path that
+# misses hold by 30 to 45 ps takes one or two cells instead of four or five.
+set hold_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}

@@ -19,37 +19,58 @@ set sram_clock_lead 70
 # with a lead of 190 ps. Delay buffers in the SRAM branch hold it to 160 ps.
 set sram_clock_lead_limit 160
 set sram_clock_pins {wclk rclk}
-set sram_trunk_buffer BUFx12f_ASAP7_75t_L
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_trunk_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_delay_buffer BUFx4_ASAP7_75t_L
 
-# Partition clock pins
-# A partition may run late at SS, where the instruction-word ports had 120 ps of setup to spare
-# after the tree, but not ahead of its FF target, where their hold is decided.
-set partition_clock_buffer BUFx4_ASAP7_75t_L
-set partition_clock_tolerance 15.0
-set partition_clock_fast_margin 20.0
-set partition_clock_slow_limit 80.0
+# Partition clock distribution
+# The four partition pins hang on a buffered H of their own: down from the port to the band above the
+# partition row, then to the middle of each pair and to each pin. Strong buffers about 170 um apart
+# suit M6 and M7 at SS. Buffers at the branch points drive two wires each.
+set partition_trunk_buffer BUFx16f_ASAP7_75t_L
+set partition_trunk_spacing 170.0
+set partition_band_lift 4.0
+set partition_trim_buffer BUFx4_ASAP7_75t_L
+set partition_clock_tolerance 5.0
 
-# Take the SRAM clock pins off the tree
-# The tree builder would balance the SRAMs with the registers, so they get a branch of their own
-# afterwards. The partitions stay on the tree, which balances each clk pin against the insertion
-# delay in the partition's timing view.
+# Register tree delay
+# The top's registers are balanced against the partitions' registers, whose clock is the partition
+# pin's arrival plus the partition's own insertion. That is later than the tree builder's register
+# tree, so buffers in front of its root make up the difference at FF, where hold is decided.
+set register_delay_buffer BUFx4_ASAP7_75t_L
+set register_delay_limit 16
+set register_balance_tolerance 3.0
+
+# The partitions run 20 ps after the top's registers at FF. The instruction words leave a partition
+# on its clock and meet hold at the top's ports against the top's mean, and the configuration
+# responses meet hold at the response buffer, while the partition's own inputs allow 25 ps.
+set partition_clock_fast_margin 20.0
+
+# Take the SRAM and partition clock pins off the tree
+# The tree builder would balance the SRAMs and the partitions with the registers, padding the
+# registers for the partitions' insertion, so both get a branch of their own afterwards.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set srams {}
+set partitions {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $sram_master} {
     lappend srams $inst
     foreach pin_name $sram_clock_pins {
       [$inst findITerm $pin_name] disconnect
     }
+  } elseif {$master_name eq $partition_master} {
+    lappend partitions $inst
+    [$inst findITerm $clock_port] disconnect
   }
 }
 
 # Build the register tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 estimate_parasitics -placement
+set port_net [[$block findBTerm $clock_port] getNet]
+set register_root [[lindex [$port_net getITerms] 0] getInst]
 
 # Timing pin of an instance pin
 proc sta_pin {iterm} {
@@ -99,29 +120,169 @@ proc branch_buffer {name master_name feed x y} {
 }
 
 # Delay a branch buffer by one more buffer in front of it
-proc delay_branch {buffer name} {
+proc delay_branch {buffer name {master_name ""}} {
+  if {$master_name eq ""} {
+    set master_name $::sram_delay_buffer
+  }
   set input [$buffer findITerm A]
   set feed [$input getNet]
   lassign [$buffer getLocation] x y
-  set delay [branch_buffer $name $::sram_delay_buffer $feed $x $y]
+  set delay [branch_buffer $name $master_name $feed $x $y]
   $input disconnect
   $input connect [[$delay getFirstOutput] getNet]
   estimate_parasitics -placement
 }
 
-# Branch the SRAM clocks off the clock port
-# A buffer beside the register tree's root takes the port net and drives one wire to a trunk
-# buffer in the middle of the SRAM columns, which feeds a buffer beside each SRAM's clock pins.
-# Hung on a tap of the register tree instead, the twelve SRAM wires loaded that tap and made
-# every register 90 ps later at SS.
-set port_net [[$block findBTerm $clock_port] getNet]
-set root_buffer ""
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set root_buffer [$iterm getInst]
+# Place a chain of buffers from a net to a point
+# Buffers stand at most the trunk spacing apart on the straight lines from the start, first along x
+# and then along y, and the last one stands at the point. The chain's output net is returned.
+proc buffer_chain {name feed x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / ($::partition_trunk_spacing * $::dbu))))}]
+  set net $feed
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / $count}]
+    set run [expr {abs($x1 - $x0)}]
+    if {$along <= $run} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
+    }
+    set buffer [branch_buffer ${name}_$i $::partition_trunk_buffer $net [expr {round($x)}] [expr {round($y)}]]
+    set net [[$buffer getFirstOutput] getNet]
+  }
+  return $net
+}
+
+# Build the partition clock H
+# The trunk leaves the port for the middle of the row, each arm goes to the middle of a pair, and
+# each pair's legs end in a buffer above the partition pin.
+lassign [[$block findBTerm $clock_port] getFirstPinLocation] found port_x port_y
+set pins [lsort -integer -index 0 [lmap inst $partitions {
+  lassign [[$inst findITerm $clock_port] getAvgXY] found x y
+  list $x $y $inst
+}]]
+set band_y [expr {[lindex $pins 0 1] + round($partition_band_lift * $dbu)}]
+set middle_x [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}]
+set port_y [expr {$port_y - round(2 * $dbu)}]
+set trunk_root [branch_buffer partition_clock_root $partition_trunk_buffer $port_net $port_x $port_y]
+set trunk [buffer_chain partition_clock_trunk [[$trunk_root getFirstOutput] getNet] \
+  $port_x $port_y $middle_x $band_y]
+set pair_count [expr {[llength $pins] / 2}]
+set partition_buffers {}
+foreach side {0 1} {
+  set pair [lrange $pins [expr {$side * $pair_count}] [expr {$side * $pair_count + $pair_count - 1}]]
+  set pair_x [expr {([lindex $pair 0 0] + [lindex $pair end 0]) / 2}]
+  set arm [buffer_chain partition_clock_arm$side $trunk $middle_x $band_y $pair_x $band_y]
+  foreach entry $pair {
+    lassign $entry x y inst
+    set leg [buffer_chain partition_clock_[$inst getName] $arm $pair_x $band_y $x $band_y]
+    [$inst findITerm $::clock_port] connect $leg
+    lappend partition_buffers [list $inst [[$leg getFirstOutput] getInst]]
   }
 }
-lassign [$root_buffer getLocation] root_x root_y
+estimate_parasitics -placement
+# Read a block's insertion delay from its timing view
+# The smallest rising max_clock_tree_path value is taken, which is the one at a sharp clock edge.
+proc view_insertion {liberty} {
+  set handle [open $liberty]
+  set text [read $handle]
+  close $handle
+  set at [string first max_clock_tree_path $text]
+  if {$at < 0} {
+    return 0.0
+  }
+  set at [string first values( $text $at]
+  if {![regexp -start $at {values\(\s*"([^"]*)"} $text -> values]} {
+    return 0.0
+  }
+  return [tcl::mathfunc::min {*}[split [string map {" " ""} $values] ,]]
+}
+
+
+# Sample the registers for their mean arrival
+# A sample of 64 follows the mean of all within about a picosecond.
+set register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![[[ord::get_db] findMaster [get_property [get_property $pin instance] ref_name]] isBlock]} {
+    lappend register_pins $pin
+  }
+}
+set step [expr {max(1, [llength $register_pins] / 64)}]
+set register_sample {}
+for {set i 0} {$i < [llength $register_pins]} {incr i $step} {
+  lappend register_sample [lindex $register_pins $i]
+}
+
+proc register_mean {corner} {
+  set total 0.0
+  foreach pin $::register_sample {
+    set total [expr {$total + [clock_pin_arrival $pin $corner]}]
+  }
+  return [expr {$total / [llength $::register_sample]}]
+}
+
+proc partition_arrival {inst corner} {
+  return [clock_pin_arrival [get_pins [$inst getName]/$::clock_port] $corner]
+}
+
+# Even out the partition pins at FF
+# The legs differ a little in length and load, so the early pins get a buffer more.
+foreach entry $partition_buffers {
+  lassign $entry inst buffer
+  set latest [tcl::mathfunc::max {*}[lmap pair $partition_buffers {partition_arrival [lindex $pair 0] $fast_corner}]]
+  set added 0
+  while {$added < 4 && [partition_arrival $inst $fast_corner] < $latest - $partition_clock_tolerance} {
+    delay_branch $buffer [$buffer getName]_trim$added $partition_trim_buffer
+    incr added
+  }
+}
+
+# Balance the registers with the partitions' registers
+# A partition's registers are clocked at its pin's arrival plus the insertion in its view at that
+# corner. The latest partition sets the target, and FF decides.
+set target {}
+foreach corner [list $slow_corner $fast_corner] {
+  set insertion [view_insertion $macro_corner_liberty($partition_master,$corner)]
+  set latest [tcl::mathfunc::max {*}[lmap entry $partition_buffers {partition_arrival [lindex $entry 0] $corner}]]
+  dict set target $corner [expr {$latest + $insertion}]
+}
+set added 0
+while {$added < $register_delay_limit && [register_mean $fast_corner]
+       < [dict get $target $fast_corner] - $partition_clock_fast_margin - $register_balance_tolerance} {
+  delay_branch $register_root register_clock_delay_$added $register_delay_buffer
+  incr added
+}
+set trimmed 0
+while {$trimmed < 4 && [register_mean $fast_corner]
+       > [dict get $target $fast_corner] - $partition_clock_fast_margin + $partition_clock_tolerance} {
+  foreach entry $partition_buffers {
+    lassign $entry inst buffer
+    delay_branch $buffer [$buffer getName]_late$trimmed $partition_trim_buffer
+  }
+  foreach corner [list $slow_corner $fast_corner] {
+    set insertion [view_insertion $macro_corner_liberty($partition_master,$corner)]
+    set latest [tcl::mathfunc::max {*}[lmap entry $partition_buffers {partition_arrival [lindex $entry 0] $corner}]]
+    dict set target $corner [expr {$latest + $insertion}]
+  }
+  incr trimmed
+}
+foreach corner [list $slow_corner $fast_corner] {
+  puts [format "registers at %.1f ps at %s with %d delay buffers, partitions' registers at %.1f ps" \
+    [register_mean $corner] $corner $added [dict get $target $corner]]
+}
+foreach entry $partition_buffers {
+  set inst [lindex $entry 0]
+  puts [format "%s clock pin at %.1f ps at %s and %.1f ps at %s" [$inst getName] \
+    [partition_arrival $inst $slow_corner] $slow_corner [partition_arrival $inst $fast_corner] $fast_corner]
+}
+
+# Branch the SRAM clocks off the clock port
+# A buffered trunk from the port reaches the middle of the SRAM columns, where a buffer feeds a
+# buffer beside each SRAM's clock pins. Hung on a tap of the register tree instead, the twelve SRAM
+# wires loaded that tap and made every register 90 ps later at SS.
 set low_x 1e30
 set high_x -1e30
 set low_y 1e30
@@ -133,10 +294,10 @@ foreach inst $srams {
   set low_y [expr {min($low_y, [$box yMin])}]
   set high_y [expr {max($high_y, [$box yMax])}]
 }
-set trunk_root [branch_buffer sram_clock_root $sram_trunk_buffer $port_net $root_x $root_y]
-set trunk [branch_buffer sram_clock_trunk $sram_trunk_buffer [[$trunk_root getFirstOutput] getNet] \
+set trunk_root [branch_buffer sram_clock_root $sram_trunk_buffer $port_net $port_x $port_y]
+set trunk_net [buffer_chain sram_clock_trunk [[$trunk_root getFirstOutput] getNet] $port_x $port_y \
   [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}]]
-set trunk_net [[$trunk getFirstOutput] getNet]
+set trunk [[$trunk_net getFirstOutput] getInst]
 
 # Give each SRAM a buffer in the channel beside its clock pins
 # The lead counts from the earliest register that launches data into the SRAM.
@@ -181,13 +342,20 @@ proc sram_lead {entry corner} {
   return [expr {$slow_launch - [pin_arrival $pin]}]
 }
 
+# Lead of an SRAM clock over the registers that capture its read data at SS
+# The aligned registers are clocked at the mean, later than the reply registers that launch into it.
+proc sram_window {entry} {
+  lassign $entry inst buffer pin
+  return [expr {[register_mean $::slow_corner] - [pin_arrival $pin]}]
+}
+
 # Delay the trunk while every SS lead is over its limit and every FF lead can spare a buffer
 set trunk_delays 0
 while {$trunk_delays < 12} {
   set slow_least 1e30
   set fast_least 1e30
   foreach entry $sram_leads {
-    set slow_least [expr {min($slow_least, [sram_lead $entry $slow_corner])}]
+    set slow_least [expr {min($slow_least, [sram_window $entry])}]
     set fast_least [expr {min($fast_least, [sram_lead $entry $fast_corner])}]
   }
   if {$slow_least <= $sram_clock_lead_limit || $fast_least < $sram_clock_lead + 15.0} {
@@ -203,7 +371,7 @@ foreach entry $sram_leads {
   lassign $entry inst buffer
   set added 0
   while {$added < 6} {
-    if {[sram_lead $entry $slow_corner] <= $sram_clock_lead_limit
+    if {[sram_window $entry] <= $sram_clock_lead_limit
         || [sram_lead $entry $fast_corner] < $sram_clock_lead + 15.0} {
       break
     }
@@ -214,74 +382,5 @@ foreach entry $sram_leads {
     [sram_lead $entry $fast_corner] $fast_corner [sram_lead $entry $slow_corner] $slow_corner]
 }
 
-# Read a block's insertion delay from its timing view
-# The smallest rising max_clock_tree_path value is taken, which is the one at a sharp clock edge.
-proc view_insertion {liberty} {
-  set handle [open $liberty]
-  set text [read $handle]
-  close $handle
-  set at [string first max_clock_tree_path $text]
-  if {$at < 0} {
-    return 0.0
-  }
-  set at [string first values( $text $at]
-  if {![regexp -start $at {values\(\s*"([^"]*)"} $text -> values]} {
-    return 0.0
-  }
-  return [tcl::mathfunc::min {*}[split [string map {" " ""} $values] ,]]
-}
-
-# Delay each partition clock pin to its insertion delay ahead of the registers
-# The tree builder clocked the eastern partitions up to 90 ps earlier than their views ask, which
-# showed as hold misses on the instruction-word ports. Buffers beside the pin take up the
-# difference. Each corner has its own view and its own register mean, and the partition's
-# insertion scales more from FF to SS than the top's tree, so the FF target decides.
-set register_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {![[[ord::get_db] findMaster [get_property [get_property $pin instance] ref_name]] isBlock]} {
-    lappend register_pins $pin
-  }
-}
-set partition_target {}
-foreach corner [list $slow_corner $fast_corner] {
-  set total 0.0
-  foreach pin $register_pins {
-    set total [expr {$total + [clock_pin_arrival $pin $corner]}]
-  }
-  set insertion [view_insertion $macro_corner_liberty($partition_master,$corner)]
-  dict set partition_target $corner [expr {$total / [llength $register_pins] - $insertion}]
-}
-set slow_target [dict get $partition_target $slow_corner]
-set fast_target [dict get $partition_target $fast_corner]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $partition_master} {
-    continue
-  }
-  set name "[$inst getName]/$clock_port"
-  set pin [get_pins $name]
-  lassign [[$inst findITerm $clock_port] getAvgXY] found pin_x
-  set above [expr {[[$inst getBBox] yMax] + round($macro_halo * $dbu)}]
-  set added 0
-  while {$added < 8} {
-    set slow_arrival [clock_pin_arrival $pin $slow_corner]
-    set fast_arrival [clock_pin_arrival $pin $fast_corner]
-    if {$slow_arrival >= $slow_target - $partition_clock_tolerance
-        && $fast_arrival >= $fast_target + $partition_clock_fast_margin} {
-      break
-    }
-    if {$slow_arrival > $slow_target + $partition_clock_slow_limit} {
-      break
-    }
-    set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $partition_clock_buffer \
-      -load_pins $pin -buffer_name partition_clock -net_name partition_clock]]]
-    $buffer setLocation $pin_x $above
-    $buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
-    incr added
-  }
-  puts [format "%s clocked at %.1f ps at %s and %.1f ps at %s with %d added buffers, aimed at %.1f and %.1f ps" \
-    [$inst getName] [clock_pin_arrival $pin $slow_corner] $slow_corner [clock_pin_arrival $pin $fast_corner] \
-    $fast_corner $added $slow_target $fast_target]
-}
 global_connect
 estimate_parasitics -placement

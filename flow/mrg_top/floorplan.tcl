@@ -149,9 +149,18 @@ foreach bterm [$block getBTerms] {
 unsuppress_message PPL 70
 puts "$word_pins instruction-word pins on the south edge"
 
-# Place the clock pin at the middle of the north edge west of the notch
+# Place the clock pin west of the middle of the partition row
+# The clock runs down to the band above the row and splits there to the four partition pins, which
+# stand at the middle of each copy's north edge, and a second trunk runs west to the delay-line
+# SRAMs, which must lead the registers by 70 ps at FF. The offset shares the port's distance between
+# the two trunks. The pin stays west of the notch.
+set clock_x 0.0
+foreach partition $partitions {
+  set clock_x [expr {$clock_x + [pin_x [$partition findITerm $clock_port]] / $partition_count}]
+}
+set clock_x [expr {min($clock_x - $clock_port_offset, $notch_x - $notch_keepout)}]
 place_pin -pin_name $clock_port -layer $pin_layer_vertical \
-  -location [list [expr {$notch_x / 2.0}] $die_height] -force_to_die_boundary
+  -location [list $clock_x $die_height] -force_to_die_boundary
 
 # Find the scan ports of the chains of partitions under the notch
 # A partition under the notch has no north edge above it, so its chains leave on the east edge

@@ -66,12 +66,17 @@ set aligned_drop_lift 15.39
 set top_signal_layer M7
 set top_supply_layer M9
 
+# Clock wires on the two upper signal layers
+# The partition clock trunk runs about 400 um, and M6 and M7 have the least resistance per um.
+set clock_layers M6-M7
+
 # Ports
 set pin_layer_horizontal {M4 M6}
 set pin_layer_vertical M5
 set west_ports {reply_* cfg_*}
 set north_ports {clk rst_n scan_*}
 set clock_port clk
+set clock_port_offset 40.0
 set word_port insn_word
 # The word outputs are driven by partition pins across the row, so each gets a buffer that repair
 # keeps (signoff's electrical check wants one at every port).
@@ -162,3 +167,19 @@ set route_hold_margin 6
 # minimum delay lowered by that much.
 set input_hold_allowance 6
 set reset_port rst_n
+
+# Hold cells
+# The kit's hold cells give more delay for their width than buffers. HB1xp67 matches BUFx2 at FF on
+# 80% of its width, and HB4xp67 gives 2.6 times its delay on 1.4 times its width, so a port path that
+# misses hold by 30 to 45 ps takes one or two cells instead of four or five.
+set hold_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
+
+# Slow port buffers
+# The reply and configuration inputs miss hold at FF by 30 to 45 ps against the mean arrival before
+# repair, and have about 400 ps of setup to spare. Their port buffers become the largest hold cell
+# ahead of hold repair, which takes up about 20 ps of each miss without another cell. Only a buffer
+# that drives one register within 25 um is changed, because the cell's weak drive slows a longer
+# wire by up to 150 ps at SS.
+set slow_input_ports {reply_* cfg_in_data*}
+set slow_input_buffer HB4xp67_ASAP7_75t_R
+set slow_input_reach 25.0

@@ -20,11 +20,15 @@ report_stage_timing cts_unrepaired
 report_hold_groups cts_unrepaired
 
 # Repair setup, then hold at both corners
-# The setup margin covers what global routing costs over the placement estimate.
+# The setup margin covers what global routing costs over the placement estimate. Port buffers that the
+# level names are slowed between the two.
 set setup_margin 10
 set hold_margin 5
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists slow_input_ports]} {
+  slow_port_buffers $slow_input_ports $slow_input_buffer $slow_input_reach
+}
+repair_hold -hold_margin $hold_margin
 
 # Pad the scan enable behind its port buffer where the level asks for it
 # These stages time the functional mode only, in which the enable is constant, so its hold in

@@ -41,7 +41,7 @@ repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 if {![info exists grt_repair_hold] || $grt_repair_hold} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold -hold_margin $hold_margin
 }
 detailed_placement
 global_route -end_incremental -guide_file $guides -congestion_report_file $congestion_report
