@@ -4,7 +4,7 @@ set lib_dir [file dirname [info script]]
 source $lib_dir/libraries.tcl
 
 # Layer limits
-# Signals start on M2 and clock wires on M4, as in the kit, unless the level gives its clock
+# Signals start on M2 and clock trunks on M4, as in the kit, unless the level gives its clock
 # layers. Each level sets the upper limits.
 foreach name {top_signal_layer top_supply_layer} {
     if {![info exists $name]} {

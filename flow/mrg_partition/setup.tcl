@@ -37,8 +37,9 @@ set pin_strip_width 3.24
 set top_signal_layer M6
 set top_supply_layer M6
 
-# Clock wires on the two upper layers
-# M5 and M6 have less resistance than M4, M6 about half, and carry fewer signals.
+# Clock trunks on the two upper layers
+# M5 and M6 have less resistance than M4, M6 about half, and carry fewer signals. The nets at the
+# registers and SRAMs keep the signal layers.
 set clock_layers M5-M6
 
 # Ports

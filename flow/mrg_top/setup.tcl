@@ -66,8 +66,9 @@ set aligned_drop_lift 15.39
 set top_signal_layer M7
 set top_supply_layer M9
 
-# Clock wires on the two upper signal layers
-# The partition clock trunk runs about 400 um, and M6 and M7 have the least resistance per um.
+# Clock trunks on the two upper signal layers
+# The partition clock trunk runs about 400 um, and M6 and M7 have the least resistance per um. The
+# nets at the registers, SRAMs and partition pins keep the signal layers.
 set clock_layers M6-M7
 
 # Ports
