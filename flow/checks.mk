@@ -35,3 +35,11 @@ sram-hold: ## report the worst hold slack at the SRAM input pins of LEVEL's fina
 # Flow library free of any level's names and values
 check-flow-library: ## fail where the flow library, the tools' files or the Makefile name a level or hold its values
 	@python3 scripts/check_flow_library.py
+
+# Clock tree, repair cells and input hold of the final layout
+# Progress goes to the terminal and the tool's own output to the log beside the tables.
+.PHONY: clock-measure
+clock-measure: ## tabulate the clock tree, insertion, repair cells and input hold of LEVEL's final layout into build/LEVEL/clock_measure.txt
+	@mkdir -p $(BUILD)
+	@$(PNR_RUN) scripts/clock_measure.tcl 2>&1 > $(BUILD)/clock_measure.log \
+	  || { grep -aE '^(ERROR|Error)' $(BUILD)/clock_measure.log; exit 1; }
