@@ -123,6 +123,32 @@ proc save_stage {stage} {
   stage_note "saved $stage"
 }
 
+# Registers that launch data into a net
+# The search goes back through logic cells, not through registers or hardened blocks.
+proc feeding_registers {net {depth 6}} {
+  set registers {}
+  if {$depth == 0} {
+    return $registers
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend registers $inst
+    } elseif {![$master isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend registers {*}[feeding_registers [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
 # Hold repair with the level's delay cells
 # The kit's hold cells are barred for synthesis and every other repair, with the other cells of
 # fractional drive, and are let in for hold repair alone where the level names them.

@@ -83,31 +83,6 @@ foreach pin $sram_clock_pins {
 global_connect
 estimate_parasitics -placement
 
-# Find the registers that launch data into an SRAM
-proc feeding_registers {net {depth 6}} {
-  set registers {}
-  if {$depth == 0} {
-    return $registers
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential]} {
-      lappend registers $inst
-    } elseif {![$master isBlock]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend registers {*}[feeding_registers [$input getNet] [expr {$depth - 1}]]
-        }
-      }
-    }
-  }
-  return $registers
-}
-
 # Report each SRAM's lead over its launch registers
 # The branch has three buffers against the register tree's five, so an SRAM leads its earliest
 # launch register by about 30 ps at FF. Their clock-to-output and the address and data logic make up

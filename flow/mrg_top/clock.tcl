@@ -82,31 +82,6 @@ proc pin_arrival {iterm} {
   return [get_property [sta_pin $iterm] arrival_max_rise]
 }
 
-# Find the registers that launch data into an SRAM
-proc feeding_registers {net {depth 6}} {
-  set registers {}
-  if {$depth == 0} {
-    return $registers
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential]} {
-      lappend registers $inst
-    } elseif {![$master isBlock]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend registers {*}[feeding_registers [$input getNet] [expr {$depth - 1}]]
-        }
-      }
-    }
-  }
-  return $registers
-}
-
 # Place a buffer of the SRAM branch
 proc branch_buffer {name master_name feed x y} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
