@@ -162,6 +162,23 @@ proc repair_hold {args} {
   }
 }
 
+# Repair hold from the inputs with their allowances
+# The minimum input delays are lowered by the level's allowance for the difference between sign-off's
+# extraction and the flow's, and the scan inputs by their own where the level gives one. The
+# constraints are read again afterwards.
+proc repair_input_hold {margin} {
+  if {[info exists ::input_hold_allowance]} {
+    set reference [at_mean_arrival $::clock_port]
+    set inputs [delete_from_list [all_inputs -no_clocks] [get_ports $::reset_port]]
+    set_input_delay {*}$reference -min -$::input_hold_allowance $inputs
+    if {[info exists ::scan_input_hold_allowance]} {
+      set_input_delay {*}$reference -min -$::scan_input_hold_allowance [get_ports $::scan_in_port*]
+    }
+  }
+  repair_hold -hold_margin $margin -hold_missed_only
+  read_clocked_constraints $::main_mode
+}
+
 # Slow the port buffers of inputs that miss hold
 # Each buffer of the given input ports that drives one pin within the reach, in um, becomes the given
 # cell, which is slower and keeps the buffer at the port.

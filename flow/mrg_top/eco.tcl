@@ -21,12 +21,7 @@ repair_design -slew_margin 40
 # Mend the hold that the slew repair took
 # Port buffers that it resized can come out faster, which took up to 7 ps of input hold at FF, so
 # the ends under the route stage's hold margin are repaired again, with the same input allowance.
-if {[info exists input_hold_allowance]} {
-  set inputs [delete_from_list [all_inputs -no_clocks] [get_ports $reset_port]]
-  set_input_delay {*}[at_mean_arrival $clock_port] -min -$input_hold_allowance $inputs
-}
-repair_hold -hold_margin $route_hold_margin -hold_missed_only
-read_clocked_constraints $main_mode
+repair_input_hold $route_hold_margin
 
 set touched [dict create]
 set locked {}

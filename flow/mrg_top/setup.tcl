@@ -168,6 +168,11 @@ set route_hold_margin 6
 # minimum delay lowered by that much.
 set input_hold_allowance 6
 set reset_port rst_n
+# The scan inputs that feed the partitions meet hold at partition pins at the ends of the clock H,
+# whose long M6 and M7 wires sign-off reads 18 ps slower at FF than the flow (run p21,
+# u_partition_3/clk 193.8 against 175.4 ps). Sign-off read scan_in[34] 13.7 ps below the flow
+# there, so the scan inputs take an allowance of 14 ps.
+set scan_input_hold_allowance 14
 
 # Hold cells
 # The kit's hold cells give more delay for their width than buffers. HB1xp67 matches BUFx2 at FF on

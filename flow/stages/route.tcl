@@ -41,12 +41,7 @@ if {$route_repair_setup || $route_repair_hold} {
     repair_timing -setup -setup_margin $route_setup_margin
   }
   if {$route_repair_hold} {
-    if {[info exists input_hold_allowance]} {
-      set inputs [delete_from_list [all_inputs -no_clocks] [get_ports $reset_port]]
-      set_input_delay {*}[at_mean_arrival $clock_port] -min -$input_hold_allowance $inputs
-    }
-    repair_hold -hold_margin $route_hold_margin -hold_missed_only
-    read_clocked_constraints $main_mode
+    repair_input_hold $route_hold_margin
   }
 
   set touched [dict create]
