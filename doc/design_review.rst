@@ -294,3 +294,108 @@ integration notes once the top routed with it.
        sign-off's slack check of the top in ``shift``, ``make stage-margins``
        (run p18)
 
+
+Review of the clock plan for release 1.2
+----------------------------------------
+
+The plan to rebuild both clock trees was read against the requirements and the
+measured trees of release 1.1 (run p19) before the work began. Five findings
+changed it, and two pin moves of the work were read against the requirements
+and the integration notes once both levels routed with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - ``u_partition_3``'s ``clk`` pin lay about 470 um from the ``clk``
+       port. With a 200 ps partition tree its registers sit near 400 ps at
+       SS, so a fixed 350 ps target for the top's registers breaks the
+       balance that the instruction-word and request budgets assume.
+     - high
+     - The top's registers are set from the partitions' registers, the
+       latest partition pin plus the insertion in the partition's view, at
+       FF. The partitions keep running 20 ps after the top's registers,
+       because the instruction words leave a partition on its own clock and
+       meet hold at the top's ports against the top's mean (balanced
+       exactly, they took 2,960 hold cells). The partition pins hang on a
+       buffered H from a port above the row, and each partition's pin stands
+       at the middle of its north edge.
+     - The clock file's balance report and ``make clock-measure``
+       (partitions' registers 30 to 34 ps after the top's mean at FF on the
+       extracted routes), ``make flat-timing`` at SS and FF in both modes
+       (top to partition hold +23.5 ps, partition to top +90.3 ps at FF),
+       run p21
+   * - DR-24
+     - An input delay counted from a ``-reference_pin`` may carry no
+       common-path credit, so port hold pays the derates on both whole clock
+       paths.
+     - high
+     - Sign-off's own path reports show no credit on port paths (run p19),
+       so port hold is budgeted on the whole clock paths at each corner: 10%
+       of the insertion, 8 ps of uncertainty and the hold time, less the port
+       buffer. The shorter trees take that off the misses, and the top's
+       short reply and configuration inputs take a slow port buffer.
+     - One input path of each level at SS and FF with each term, run p19;
+       sign-off's hold at both levels, run p21
+   * - DR-25
+     - Clocking ``cfg_in_ready`` or the response buffer's valid register
+       early for input hold takes the same off their output hold and the
+       top's worst setup path, which placement cannot see.
+     - high
+     - No register is clocked apart from the mean. A repair that did move
+       ``u_config_decoder.cfg_in_ready`` 63 ps early, when port buffers were
+       slowed ahead of setup repair, broke the clock tree stage's margin, so
+       the buffers are now slowed after it (run p20).
+     - Sign-off's clocks check (port registers near the mean), output hold
+       and setup at SS and FF, ``make stage-margins``, run p21
+   * - DR-26
+     - ``port_payload`` to ``bypass_payload`` is a direct register path, so
+       an early reply register takes its offset off that hold, and the SRAM
+       lead counts from the earliest launching register.
+     - medium
+     - The reply registers stay at the mean. A trial 20 ps early moved the
+       misses onto the bypass path and the SRAM lead to 49 ps at FF (run
+       p20). The SRAM trunk's SS limit now counts against the registers'
+       mean, which the aligned registers follow, and its FF lead against the
+       launching registers.
+     - ``make sram-hold`` (worst 46.1 ps at the top's 1,248 SRAM inputs, no
+       hold cell), hold at the 552 bypass registers (worst 23.4 ps, 25 hold
+       cells end there), run p21
+   * - DR-27
+     - The template SRAMs were to lead the registers' mean by 66 ps at FF,
+       which a 200 ps tree cannot give with a branch of three buffers.
+     - medium
+     - The branch was measured first: it leads the registers that launch
+       into each SRAM by 34 to 40 ps at FF. Clocking those registers later
+       bought the lead but lengthened the whole tree and added hold cells
+       (run p20). The launching registers' clock-to-output and the address
+       and data logic cover the rest of the 55 ps hold, so the registers stay
+       at the mean and the SRAM inputs need no hold cell.
+     - ``make sram-hold`` (worst 34.3 ps at the partition's 296 SRAM inputs,
+       no hold cell), sign-off's hold at FF, run p21
+   * - DR-28
+     - The partition's ``clk`` pin moved from 47 um off its west end to the
+       middle of its north edge. Placed with the other pins, it moved every
+       north pin and the top's configuration branch registers off their
+       sites.
+     - low
+     - The pin is placed after the others, on the free M5 track nearest the
+       middle, so every other pin keeps its place. The edge is the one that
+       the requirements and the integration notes give.
+     - ``make check-floorplan`` of both levels, the committed abstract in
+       ``handoff/``, run p21
+   * - DR-29
+     - The top's ``clk`` port moved from the middle of the north edge west
+       of the notch to 40 um west of the middle of the partition row.
+     - low
+     - The port stays on the north edge, west of the notch and clear of its
+       keep-out, as the requirements ask. The integration notes' pin table
+       follows.
+     - ``make check-floorplan`` and ``make measure`` (no pin on a notch
+       edge), run p21

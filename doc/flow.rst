@@ -73,7 +73,8 @@ the later stages SS and FF together, and the abstract one corner a session.
 
 Once the design is loaded, ``apply_tech`` sources ``flow/lib/tech.tcl``. It
 limits signal routes to M2 up to ``top_signal_layer`` and clock
-routes to M4 up to the same layer, bars the cells of ``dont_use_cells`` and
+trunks to ``clock_layers`` (M4 up to the same layer unless the level sets it),
+bars the cells of ``dont_use_cells`` and
 reads the RC table. It stops when the level sets no ``top_signal_layer`` or
 no ``top_supply_layer``. In the floorplan stage it runs after
 ``floorplan.tcl`` of the level, because the layer limits need the tracks, so your floorplan
@@ -209,18 +210,26 @@ A level's four files
 ``clock.tcl``
     Runs in the clock tree stage on the placed design and must build the
     tree. The stage then reads the constraints again with propagated clocks
-    and repairs.
+    and repairs. The partition's file builds the tree builder's tree on LVT
+    buffers and gates and hangs each SRAM on the root by a branch of its own.
+    The top's file lets the tree builder build the tree of its own registers,
+    feeds the four partition pins over a buffered H and the delay-line SRAMs
+    over a buffered trunk from the port, and puts buffers in front of the
+    register tree's root until the registers stand 20 ps ahead of the
+    partitions' registers at FF.
 
 ``eco.tcl``
     Runs in the finishing stage on the routed design, before fill. It must
     leave every net routed and end on the main mode's constraints. The
     partition's file pads hold in scan shift, and the top's repairs slew on the
-    extracted routes with 40% of each limit in hand. Repairs that a stage can
-    make belong in that stage, not here.
+    extracted routes with 40% of each limit in hand and then repairs the input
+    hold that the slew repair took. Repairs that a stage can make belong in
+    that stage, not here.
 
 The library calls no proc of a level. Your files can call its procs
 ``stage_fail``, ``stage_note``, ``design_block``, ``master_area`` and
-``scan_swap_growth``, and ``clock_pin_arrival`` in the clock tree stage. The
+``scan_swap_growth``, ``feeding_registers``, ``repair_hold`` and
+``repair_input_hold``, and ``clock_pin_arrival`` in the clock tree stage. The
 library reads these names from a level.
 
 ============================================= ============================= ===============================================================
@@ -236,6 +245,7 @@ Name                                          Read by                       Mean
 ``macro_orients``                             ``stage.tcl``                 orientations that a macro may take
 ``top_signal_layer``                          ``tech.tcl``, global route    highest signal layer
 ``top_supply_layer``                          ``tech.tcl``, check-floorplan highest supply layer, required but not applied
+``clock_layers``                              ``tech.tcl``                  optional layer range of the clock trunks, the nets at the sinks keep the signal layers
 ``tap_master``                                place, finish                 tap cell, left out of the written netlists
 ``place_density``                             place                         density of global placement
 ``place_setup_target``                        place                         setup slack below which placement warns
@@ -251,10 +261,14 @@ Name                                          Read by                       Mean
 ``scan_enable_delay_buffers``                 cts                           optional count of delay buffers behind the enable's port buffer
 ``scan_enable_delay_cell``                    cts                           their cell
 ``grt_layer_adjustment``                      global route                  optional share held back, one for all layers (0.25) or layer and share pairs
-``grt_repair_hold``                           global route                  optional, 0 skips hold repair on the global routes
+``hold_cells``                                cts, grt, route               optional hold cells, barred elsewhere, that hold repair alone may use
+``slow_input_ports``                          cts                           optional inputs whose port buffers are slowed ahead of hold repair
+``slow_input_buffer``, ``slow_input_reach``   cts                           the slower cell, and the longest net in um that it may drive
+``grt_repair_hold``                           global route                  optional, 0 skips the hold repair of its own on the global routes (the setup repair there still mends hold)
 ``route_repair_setup``, ``route_repair_hold`` route                         optional repair on the extracted routes (off)
 ``route_setup_margin``, ``route_hold_margin`` route                         margins of that repair
 ``input_hold_allowance``, ``reset_port``      route                         optional allowance in ps by which hold from the inputs is repaired beyond the margin, the input left out, with ``clock_port``
+``scan_input_hold_allowance``                 route                         optional allowance in ps for the scan inputs instead
 ``utilization_over_rows``                     ``stage.tcl``                 optional utilization over the rows, not the core
 ``supply_voltage``, ``bump_size``             finish                        drop estimate, where ``bumps.toml`` exists
 ``block_power``                               finish                        power of each hardened block in the drop estimate
@@ -310,6 +324,7 @@ Target                 Check                                           Output
 ``scan-shift``         shift through every chain in the simulator      ``scan_shift/``
 ``measure``            outline, utilization, cells and SLVT share      ``measure.json``
 ``clock-report``       insertion delay, skew and SRAM lead             ``clock_report.log``
+``clock-measure``      tree, insertion, repair cells and input hold    ``clock_measure.txt``, ``clock_measure.log``
 ``sram-hold``          hold at the SRAM inputs of the final layout     ``sram_hold.log``
 ``correlate-slack``    estimated against extracted slack               ``correlate_slack.log``
 ``stage-margins``      each stage within its margin                    nothing

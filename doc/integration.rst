@@ -50,30 +50,33 @@ Clock and reset
 
 ``clk`` is the only clock. Drive it at 943 ps in functional mode and at 10 ns
 in scan shift. The block's clock tree is balanced inside, and the Liberty view
-gives its insertion delay. On the extracted layout of run p17 the tree reaches
-the top's own registers after these delays from the ``clk`` pin
-(``make clock-report CLOCK_STAGE=final``):
+gives its insertion delay. Sign-off reads these arrivals at the registers of
+the extracted layout of run p21, as the mean of early and late arrival:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Top's registers, mean (range)
-     - Skew
-     - Inside a partition, from its ``clk`` pin
+     - Top's registers, mean
+     - Inside a partition, from its ``clk`` pin, mean
+     - Hand-off view of the top, ``max_clock_tree_path``
    * - SS
-     - 499 ps (485 to 512 ps)
-     - 27 ps
-     - 292 ps (283 to 304 ps)
+     - 407.9 ps
+     - 186.6 ps
+     - 412.0 to 449.9 ps
    * - FF
-     - 298 ps (292 to 308 ps)
-     - 16 ps
-     - 156 ps (147 to 165 ps)
+     - 243.8 ps
+     - 106.5 ps
+     - 262.6 to 280.8 ps
 
-The tree gives each partition's ``clk`` pin the latency that the partition's
-own view asks for, so the partitions' registers are balanced with the top's.
-The delay-line SRAMs are clocked about 150 ps ahead of the registers at SS,
-which covers their hold without buffers on their inputs.
+The view's figures are its latest register with the late derate, over its
+range of input slews. The partition's own view gives 181.8 to 212.8 ps at SS
+and 106.9 to 120.6 ps at FF. The top reaches the four partition ``clk`` pins over a
+buffered H of its own, and the partitions' registers run about 30 ps after
+the top's at FF, which the instruction-word hold at the ports and the
+partitions' input budgets allow. The delay-line SRAMs are clocked about
+75 ps ahead of the registers that write them at FF, which covers their hold
+without cells on their inputs.
 
 ``rst_n`` is active low and may be driven asynchronously, because it is
 synchronized inside by two flops that stay off the scan chains. Keep ``clk``
@@ -130,52 +133,52 @@ The pins lie on these edges and layers, as read from the committed abstract
      - From, to along the edge (um)
    * - West
      - ``cfg_in_data``
-     - M4 (39), M6 (25)
-     - 87.9 to 99.4
+     - M4 (37), M6 (27)
+     - 88.0 to 99.5
    * - West
      - ``cfg_in_ready``
-     - M6 (1)
+     - M4 (1)
      - 98.2 to 98.2
    * - West
      - ``cfg_in_valid``
      - M4 (1)
-     - 98.2 to 98.2
+     - 98.3 to 98.3
    * - West
      - ``cfg_out_data``
-     - M4 (39), M6 (25)
+     - M4 (38), M6 (26)
      - 86.5 to 135.3
    * - West
      - ``cfg_out_ready``
-     - M4 (1)
-     - 93.5 to 93.5
-   * - West
-     - ``cfg_out_valid``
      - M6 (1)
      - 93.3 to 93.3
    * - West
+     - ``cfg_out_valid``
+     - M6 (1)
+     - 93.2 to 93.2
+   * - West
      - ``reply_data``
-     - M4 (206), M6 (154)
-     - 106.9 to 211.3
+     - M4 (208), M6 (152)
+     - 106.8 to 211.5
    * - West
      - ``reply_hit``
-     - M4 (9), M6 (3)
+     - M4 (8), M6 (4)
      - 112.4 to 213.1
    * - West
      - ``reply_ptr``
-     - M4 (48), M6 (48)
+     - M4 (58), M6 (38)
      - 110.9 to 212.7
    * - West
      - ``reply_tag``
-     - M4 (43), M6 (29)
-     - 112.1 to 213.0
+     - M4 (38), M6 (34)
+     - 112.0 to 213.0
    * - West
      - ``reply_valid``
      - M4 (7), M6 (5)
-     - 112.9 to 213.2
+     - 113.1 to 213.2
    * - North
      - ``clk``
      - M5 (1)
-     - 225.1 to 225.1
+     - 297.5 to 297.5
    * - North
      - ``rst_n``
      - M5 (1)
@@ -183,7 +186,7 @@ The pins lie on these edges and layers, as read from the committed abstract
    * - North
      - ``scan_en``
      - M5 (1)
-     - 48.4 to 48.4
+     - 49.2 to 49.2
    * - North
      - ``scan_in``
      - M5 (30)

@@ -295,10 +295,12 @@ of 5% early and late on cells and nets, and 10% on the SRAMs, whose views are
 typical only. Setup and hold are checked at SS and FF, and hold must be met
 at FF too. In ``shift``, every port has 30% of the period.
 
-The top's clock tree balances each partition's ``clk`` pin against the
-partition's own insertion delay, as the partition's timing view gives it. The
-SRAM clock pins are taken from the register tree ahead of the registers that
-drive them, by the lead derived under Sizes and margins.
+The top feeds the four partition ``clk`` pins over a buffered H of their own
+and sets its registers 20 ps ahead of the partitions' registers at FF, which
+stand at the pin's arrival plus the partition's own insertion delay as its
+timing view gives it. The SRAM clock pins of both levels are fed by branches
+of their own, ahead of the registers that drive them, by the lead derived
+under Sizes and margins.
 
 Reset
 -----
@@ -713,6 +715,13 @@ clock-to-output then stays as margin. In the PDK's Liberty tables that is about
 33 ps for an SLVT scan flop at FF, 38 ps for LVT and 47 ps for RVT.
 A lead of 60 ps at SS would have left about 1 ps with SLVT drivers, so the
 drivers of SRAM pins are kept out of SLVT.
+
+The top's delay-line SRAMs lead their launch registers by at least 70 ps at
+FF. The partition's template SRAMs lead theirs by 34 to 40 ps, because their
+branch has three buffers against the five levels of the register tree, so
+there the driving register's clock-to-output is part of the hold. With LVT or
+RVT drivers it leaves at least 9 ps, and the SRAM inputs need no hold cell
+(DR-27).
 
 The lead costs setup on the paths into the SRAM. The merge path, taking its
 logic as one 12:1 select and its wire as 100 um, needs
