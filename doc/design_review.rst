@@ -365,8 +365,9 @@ and the integration notes once both levels routed with them.
        mean, which the aligned registers follow, and its FF lead against the
        launching registers.
      - ``make sram-hold`` (worst 46.1 ps at the top's 1,248 SRAM inputs, no
-       hold cell), hold at the 552 bypass registers (worst 23.4 ps, 25 hold
-       cells end there), run p21
+       hold cell, run p21), hold at the 552 bypass registers on the extracted
+       routes of the candidate of run p20 (worst 23.4 ps in the flow's
+       reading, 25 hold cells end there)
    * - DR-27
      - The template SRAMs were to lead the registers' mean by 66 ps at FF,
        which a 200 ps tree cannot give with a branch of three buffers.

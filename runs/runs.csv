@@ -25,3 +25,10 @@ p17,fb5ddd5,mrg_top,signoff,SS,func,95.4,0,4.9,0,0,25064,126704,,runs/p17-no-ove
 p18,dc264a6,mrg_top,finish,SS,func,35.0,0,7.3,1,,,126704,,runs/p18-release-1.1.rst
 p18,ec4e3cf,mrg_partition,signoff,SS,func,71.7,0,6.6,0,0,18421,12519,49.7,runs/p18-release-1.1.rst
 p18,ec4e3cf,mrg_top,signoff,SS,func,65.7,0,6.5,0,0,25218,126704,,runs/p18-release-1.1.rst
+p19,9fd4cb0,mrg_partition,signoff,SS,func,71.7,0,6.6,0,0,18421,12519,49.7,runs/p19-clock-measure.rst
+p19,9fd4cb0,mrg_top,signoff,SS,func,65.7,0,6.5,0,0,25218,126704,,runs/p19-clock-measure.rst
+p20,ef36c3a,mrg_partition,signoff,SS,func,60.1,0,7.4,0,0,17528,12519,49.1,runs/p20-clock-trees.rst
+p20,32fad01,mrg_partition,signoff,SS,func,65.9,0,5.6,0,0,16917,12519,48.5,runs/p20-clock-trees.rst
+p20,32fad01,mrg_top,signoff,SS,func,103.9,0,-0.8,0,0,22318,126704,,runs/p20-clock-trees.rst
+p21,7f4894c,mrg_partition,signoff,SS,func,65.9,0,5.6,0,0,16917,12519,48.5,runs/p21-release-1.2.rst
+p21,7f4894c,mrg_top,signoff,SS,func,101.5,0,4.3,0,0,22321,126704,,runs/p21-release-1.2.rst
