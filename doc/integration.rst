@@ -51,7 +51,7 @@ Clock and reset
 ``clk`` is the only clock. Drive it at 943 ps in functional mode and at 10 ns
 in scan shift. The block's clock tree is balanced inside, and the Liberty view
 gives its insertion delay. Sign-off reads these arrivals at the registers of
-the extracted layout of run p21, as the mean of early and late arrival:
+the extracted layout of run p22, as the mean of early and late arrival:
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ the extracted layout of run p21, as the mean of early and late arrival:
      - 186.6 ps
      - 412.0 to 449.9 ps
    * - FF
-     - 243.8 ps
+     - 243.7 ps
      - 106.5 ps
      - 262.6 to 280.8 ps
 

@@ -7,14 +7,143 @@ the flow library that builds it. A release is named by its commit. The
 hand-off views are built by ``make handoff`` and described in the integration
 notes.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``b618d25``. Its flow and layouts are those of commit
+``0ef33f9``, with the top's views rebuilt in ``7f4894c``, and the commits
+after that add documents, run records and the list of open items only. It
+rebuilds both clock trees for their floorplans and recovers the hold cells
+that the trees of release 1.1 cost. Every target of the requirements stays
+met at both levels, and ``tb/pending`` lists one open item of the release
+plan: the top's clock power.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff``, run p22
+     - Release bars (``--release``), same layouts
+   * - ``mrg_partition``
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed, its faults caught and the record within 2%
+   * - ``mrg_top``
+     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 32 checks passed, its faults caught and the record within 2%
+
+Both levels are judged in func and shift at SS, TT and FF on extracted
+parasitics. The partition's setup slack is +65.9 ps and its hold slack
++5.6 ps, the top's +101.5 ps and +4.3 ps. Every other step of ``make signoff``
+passed on the same layouts: scan shift on all 38 chains, the measurements,
+flat timing at SS and FF in both modes (setup +55.4 ps, hold +6.2 ps between
+registers), SRAM input hold (34.3 ps in the partition, 46.1 ps at the top,
+with no hold cell on an SRAM input), the stage margins of both levels and the
+slack correlation (14.6 ps and 16.4 ps at the 90th percentile).
+
+Clean clone
+~~~~~~~~~~~
+
+The test command ran in a fresh clone of ``b618d25`` with an empty build
+folder, and the sign-off runs in a second one: ``make signoff`` first, the
+partition's release bars once its whole run had passed, while the top's went
+on, and the top's release bars last (run p22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Time
+     - Result
+   * - ``.ci/run`` (``make test``, empty ``HOME``)
+     - 16.4 min
+     - ``ci: 18 passed, 0 failed``
+   * - ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
+     - 110 min
+     - every step passed (``signoff: 0 steps failed``)
+   * - ``signoff run signoff/mrg_partition.toml --release -j 3``
+     - 34 min
+     - ``SIGNOFF PASS mrg_partition: 31 passed; not applicable: frozen, antenna, levels``
+   * - ``signoff run signoff/mrg_top.toml --release``
+     - 100 min
+     - ``SIGNOFF PASS mrg_top: 32 passed; not applicable: frozen, antenna``
+
+The same sequence at ``7f4894c`` (run p21) gave the same figures and passed
+every step and the partition's release bars; its top release run was cut off
+when the machine was shut down. Release 1.1 stays buildable from its own
+commit, ``ec4e3cf``: built there from an empty build folder in run p22, both
+levels gave the committed LEF and timing views byte for byte.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Register insertion at SS, sign-off, partition / top
+     - 290.7 / 565.3 ps
+     - 186.6 / 407.9 ps
+   * - Register insertion at FF, sign-off, partition / top
+     - 155.4 / 336.6 ps
+     - 106.5 / 243.7 ps
+   * - Hold cells, partition / top
+     - 1,676 / 3,931
+     - 148 / 943
+   * - Placed cells, partition / top / block
+     - 18,421 / 25,218 / 98,902
+     - 16,917 / 22,321 / 90,089
+   * - Clock power at TT on the workload, partition / top
+     - 1.63 / 2.47 mW
+     - 1.41 / 2.53 mW
+   * - Power at TT on the workload, partition / block
+     - 24.43 / 189.66 mW
+     - 23.75 / 186.04 mW
+
+- The partition's tree is built on LVT buffers and ICGx2 LVT gates from a
+  ``clk`` pin at the middle of its north edge, with its trunks on M5 and M6.
+  The template SRAMs keep their branches off the root.
+- The top's four partition pins hang on a buffered H from a ``clk`` port 40 um
+  west of the middle of the partition row, the delay-line SRAMs on a buffered
+  trunk from the port, and buffers in front of the register tree's root set
+  the top's registers 20 ps ahead of the partitions' at FF.
+- Hold is repaired with the kit's hold cells at both levels. The partition
+  repairs hold behind the tree and on the extracted routes only, and the
+  top's short reply and configuration input buffers are slowed before hold
+  repair. The top's scan inputs into the partitions take an allowance of
+  14 ps for sign-off's extraction of the H.
+- The partition's views are new (``clk`` pin, insertion), and so are the
+  top's (``clk`` port, insertion).
+- ``make clock-measure`` tabulates a level's clock tree, insertion, repair
+  cells and input hold.
+
+Open items
+~~~~~~~~~~
+
+- The top's clock network draws 2.53 mW at TT on the workload, above
+  release 1.1's 2.47 mW. Of four attempts (run p20), the two that came under
+  it broke the clock tree stage's margin.
+- The template SRAMs lead their launch registers by 34 to 40 ps at FF, not
+  the 66 ps of the plan; their hold is met without cells (DR-27).
+- The top's three surviving clock-gate mutants only save power and are
+  caught by ``make gating-check``, which the sign-off bench cannot hold.
+- The top's zero global-route overflow is not shown to be robust to small
+  floorplan changes (runs p17 and p18).
+- The SRAM views are typical only, so every figure that rests on them is an
+  estimate.
+
 Release 1.1
 -----------
 
 Release 1.1 is commit ``ec4e3cf``. Its layouts, flow and committed views are
 those of that commit, and the commits after it add documents and run records
 only. It meets every target of the requirements at both levels, item 11
-included, with no global-route overflow at either level, and ``signoff/pending``
-is empty.
+included, with no global-route overflow at either level, and the list of open
+items (then ``signoff/pending``) is empty.
 
 Sign-off
 ~~~~~~~~

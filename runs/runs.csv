@@ -32,3 +32,5 @@ p20,32fad01,mrg_partition,signoff,SS,func,65.9,0,5.6,0,0,16917,12519,48.5,runs/p
 p20,32fad01,mrg_top,signoff,SS,func,103.9,0,-0.8,0,0,22318,126704,,runs/p20-clock-trees.rst
 p21,7f4894c,mrg_partition,signoff,SS,func,65.9,0,5.6,0,0,16917,12519,48.5,runs/p21-release-1.2.rst
 p21,7f4894c,mrg_top,signoff,SS,func,101.5,0,4.3,0,0,22321,126704,,runs/p21-release-1.2.rst
+p22,b618d25,mrg_partition,signoff,SS,func,65.9,0,5.6,0,0,16917,12519,48.5,runs/p22-release-1.2-signoff.rst
+p22,b618d25,mrg_top,signoff,SS,func,101.5,0,4.3,0,0,22321,126704,,runs/p22-release-1.2-signoff.rst
