@@ -50,7 +50,7 @@ flat-timing: ## time the top and its partitions flat at SS and FF in every mode,
 	    log=build/mrg_top/flat_timing_$${corner}_$$mode.log; \
 	    echo "flat-timing: $$corner $$mode, log in $$log"; \
 	    CORNER=$$corner MODE=$$mode $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
-	    grep -E '^FLAT: (mrg_|ESTIMATED|all paths|top to partition |partition to top |PASS|FAIL)' $$log; \
+	    grep -E '^FLAT: (mrg_|ESTIMATED|all paths|top to partition |partition to top |scan enable into partitions |PASS|FAIL)' $$log; \
 	  done; \
 	done; \
 	exit $$failed

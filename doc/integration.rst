@@ -42,7 +42,10 @@ their cell views only.
 
 The Liberty views are written one corner at a time from constraints without
 ``set_driving_cell``. Their arcs therefore include no driver, and your own
-driver and load are added by your timing run. The SRAM timing inside them
+driver and load are added by your timing run. They are written from the
+functional constraints with ``scan_en`` left free, so ``scan_en`` has its
+setup and hold checks against ``clk`` like every other input. Time it in
+shift mode, and hold it at 0 by case analysis in functional mode. The SRAM timing inside them
 rests on the PDK's typical-only SRAM views, so treat it as an estimate.
 
 Clock and reset

@@ -178,11 +178,24 @@ proc worst_path {label delay args} {
 # takes the paths between registers and macros, both levels' and those that cross between them.
 set sequential [all_registers -clock_pins]
 set captures [all_registers -data_pins]
+set judged {}
 foreach delay {max min} {
   worst_path "all paths" $delay
-  set worst($delay) [worst_path "between registers" $delay -from $sequential -to $captures]
+  dict set judged "between registers $delay" [worst_path "between registers" $delay -from $sequential -to $captures]
   worst_path "top to partition" $delay -through $into_partitions -from $sequential -to $captures
   worst_path "partition to top" $delay -through $out_of_partitions -from $sequential -to $captures
+}
+
+# Judge the scan enable into the partitions in shift mode
+# The enable runs from the top's port to every scan flop and clock gate inside the partitions, and
+# the two levels' clocks are offset, so it is timed here with both netlists against the top's shift
+# budget. The functional constraints hold it at 0.
+set enable_pins [get_pins [lmap instance $partitions {string cat $instance /scan_en}]]
+if {$mode eq "shift"} {
+  foreach delay {max min} {
+    dict set judged "scan enable into partitions $delay" \
+      [worst_path "scan enable into partitions" $delay -from [get_ports scan_en] -through $enable_pins]
+  }
 }
 
 puts "\nFLAT: top to partition, setup"
@@ -200,15 +213,29 @@ report_wns
 report_tns
 report_worst_slack -min
 
-# Judge the worst setup and hold slack
-set failed 0
-foreach delay {max min} {
-  if {$worst($delay) eq "" || $worst($delay) < 0} {
-    incr failed
+if {$mode eq "shift"} {
+  puts "\nFLAT: scan enable into partitions, setup"
+  report_checks -path_delay max -from [get_ports scan_en] -through $enable_pins -fields {slew cap fanout} -digits 1
+  puts "\nFLAT: scan enable into partitions, hold"
+  report_checks -path_delay min -from [get_ports scan_en] -through $enable_pins -fields {slew cap fanout} -digits 1
+}
+
+# Judge the worst setup and hold slack of each judged group
+# A group without a constrained path fails, like one with a negative slack.
+set missed {}
+dict for {group slack} $judged {
+  if {$slack eq "" || $slack < 0} {
+    lappend missed $group
   }
 }
-set verdict [expr {$failed ? "FAIL" : "PASS"}]
-puts "FLAT: $verdict, corner $corner, mode $mode[expr {$estimated ? ", estimated" : ""}]"
-if {$failed} {
+set verdict "FLAT: [expr {[llength $missed] ? "FAIL" : "PASS"}], corner $corner, mode $mode"
+if {$estimated} {
+  append verdict ", estimated"
+}
+if {[llength $missed]} {
+  append verdict ", missed: [join $missed {, }]"
+}
+puts $verdict
+if {[llength $missed]} {
   exit 1
 }

@@ -39,6 +39,11 @@ if {$abstract_stage in {floorplan place}} {
   }
 }
 
+# Give the scan enable its checks
+# The functional constraints hold the enable at 0, which leaves its pin without a setup or hold
+# check in the view, so the level above could not time it in shift mode.
+unset_case_analysis [get_ports $scan_enable_port]
+
 # Write the timing view of this corner
 set name [string tolower $view_corner]
 write_timing_model -library_name ${level}_$name -cell_name $level \
