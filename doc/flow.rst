@@ -136,7 +136,9 @@ the layout that the table produced. The table of run p05, fitted to a layout
 built on the older table, changed the routes of the rebuilt partition and cost
 42 ps of final setup slack. The table in the library comes from run p06,
 fitted on the partition routed at commit 9a2665c on the first global-route
-fit. M7 keeps the kit values, because the partition routes no M7.
+fit, for M2 to M6. The partition routes no M7, so M7 is fitted the same way
+to the top routed in run p23 and written alone, with ``make fit-rc
+LEVEL=mrg_top RC_LAYERS=M7``, which keeps the other lines of the table.
 
 === ================================================== ===================================================
 Run Fitted to                                          Routed estimate against extraction, 90th percentile
@@ -144,6 +146,7 @@ Run Fitted to                                          Routed estimate against e
 p03 detailed routes of the partition, M2 to M6         39.0 ps
 p05 global routes of the layout built on the p03 table 13.0 ps, with final setup slack 42 ps lower
 p06 global routes of the layout built on the p05 table 16.0 ps
+p23 global routes of the top, M7 alone                 see run p23
 === ================================================== ===================================================
 
 A fourth fit on the p06 layout moved the layer values by up to 6%, which is

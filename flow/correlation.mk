@@ -7,7 +7,7 @@
 # values to the detailed routes. RC_RUN names the run in the written table. The flow is then rerun on
 # the new values.
 RC_BASIS := $(BUILD)/rc_basis
-fit-rc: ## fit wire R and C of M2 to M7 to LEVEL's routed layout into flow/lib/wire_rc.tcl (RC_RUN names the run)
+fit-rc: ## fit wire R and C of M2 to M7 to LEVEL's routed layout into flow/lib/wire_rc.tcl (RC_RUN names the run, RC_LAYERS limits the layers written)
 	@test -n "$(RC_RUN)" || { echo "fit-rc: set RC_RUN to the run that the layout comes from"; exit 1; }
 	@test -f $(BUILD)/route.odb || { echo "fit-rc: $(BUILD)/route.odb is missing"; exit 1; }
 	@echo "fit-rc: measuring the global routes of $(LEVEL), log in $(BUILD)/rc_basis.log"
@@ -15,7 +15,7 @@ fit-rc: ## fit wire R and C of M2 to M7 to LEVEL's routed layout into flow/lib/w
 	  > $(BUILD)/rc_basis.log 2>&1 || { tail -n 20 $(BUILD)/rc_basis.log; exit 1; }
 	@python3 scripts/fit_rc.py --spef $(RC_BASIS)/extracted.spef --def $(BUILD)/route.def \
 	  --route-basis $(RC_BASIS) --platform-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --run "$(RC_RUN)" \
-	  --out flow/lib/wire_rc.tcl
+	  $(if $(RC_LAYERS),--layers $(RC_LAYERS)) --out flow/lib/wire_rc.tcl
 
 # Estimated against extracted slack at the 500 worst setup endpoints
 CORRELATION_STAGE ?= route

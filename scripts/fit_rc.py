@@ -214,6 +214,8 @@ def main():
     parser.add_argument("--platform-rc", required=True, help="the kit's setRC.tcl, for M1, vias and unfitted layers")
     parser.add_argument("--run", required=True, help="name of the run that the table comes from")
     parser.add_argument("--out", help="wire_rc.tcl to write")
+    parser.add_argument("--layers", nargs="+", choices=FIT_LAYERS,
+                        help="write only these layers' values and keep the rest of the table in --out")
     args = parser.parse_args()
 
     platform, platform_vias = read_platform_rc(args.platform_rc)
@@ -338,10 +340,41 @@ def main():
         progress(f"{use.lower()} wires: {shares}, {amounts[len(layers):].sum() / length:.2f} vias/um; "
                  f"{1e3 * resistance:.2f} ohm/um, {capacitance:.4f} fF/um")
 
-    if args.out:
+    if args.out and args.layers:
+        missing = [layer for layer in args.layers if layer in unfitted]
+        if missing:
+            progress(f"FAIL: {', '.join(missing)} had no wires to fit")
+            return 1
+        update_table(args, fitted)
+        progress(f"wrote {', '.join(args.layers)} into {args.out}")
+    elif args.out:
         write_table(args, fitted, unfitted, wire_values)
         progress(f"wrote {args.out}")
     return 0
+
+
+def update_table(args, fitted):
+    """Replace the named layers' lines of an existing table and say where they come from."""
+    with open(args.out) as handle:
+        lines = handle.read().splitlines()
+    replaced = set()
+    for index, line in enumerate(lines):
+        match = re.match(r"set_layer_rc\s+-layer\s+(\S+)\s", line)
+        if match and match.group(1) in args.layers:
+            resistance, capacitance = fitted[match.group(1)]
+            lines[index] = (f"set_layer_rc -layer {match.group(1)} -resistance {resistance:.5E} "
+                            f"-capacitance {capacitance:.5E}")
+            replaced.add(match.group(1))
+    if replaced != set(args.layers):
+        raise SystemExit(f"fit_rc: {args.out} has no line for {', '.join(sorted(set(args.layers) - replaced))}")
+    named = ", ".join(args.layers)
+    note = f"# {named} fitted the same way to {args.run}, with the other layers' lines kept."
+    lines = [line for line in lines if not re.match(r"# .* had no wires in that run", line)
+             and not (line.startswith("# ") and line.endswith("with the other layers' lines kept."))]
+    anchor = lines.index("# Units are kohm and fF per um.")
+    lines.insert(anchor, note)
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def write_table(args, fitted, unfitted, wire_values):
