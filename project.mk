@@ -7,7 +7,7 @@ ORDERED_LEVELS := mrg_partition mrg_top
 # Bench traces against the reference model, four-state
 # Each run's trace is replayed through the Python model, and its control outputs must be known from
 # six edges after reset.
-TRACE_RUNS := workload:1 lanes:5 reset:8 registers:9 templates:4 reads:3 tags:11 fill_enable:12 sparse_tags:13 repeat_lanes:14
+TRACE_RUNS := workload:1 lanes:5 reset:8 registers:9 templates:4 reads:3 tags:11 fill_enable:12 sparse_tags:13 repeat_lanes:14 unselected_reference:12 config_reset:12
 trace-check: ## run bench runs four-state and check their traces against the model
 	@mkdir -p build/sim
 	@python3 scripts/bench_files.py designs/mrg_top.json > build/sim/files.f

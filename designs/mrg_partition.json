@@ -42,7 +42,8 @@
       "+test=registers +seed=3",
       "+test=templates +seed=4",
       "+test=tags +seed=5",
-      "+test=saturate +seed=6"
+      "+test=saturate +seed=6",
+      "+test=unselected_reference +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -58,8 +58,11 @@ one. The bench runs are named by their plusargs.
        with a stale pointer, while the correct lanes 1 to 3 count errors and
        fall back to their defaults.
      - medium
-     - A lane is tag-correct when it carries the tag of most valid lanes in
-       its slot. The reference cluster only breaks ties.
+     - Not removed. The slot's tag is the reference cluster's tag, because a
+       rule that lets the lanes outvote it lets misaligned clusters be
+       dispatched with nothing counted. A misaligned reference cluster's lane
+       still wins and the aligned lanes count the errors, so its delay must be
+       set right (specification, Tag check).
      - ``+test=misalign``
    * - DR-6
      - Traffic stops at edge h+1 and the last lookup reads its template at
@@ -199,8 +202,7 @@ stood; where that run failed, the design was changed at the cause.
        word for the lookup, with no error counted.
      - high
      - The reference cluster must reply to every lookup of its slot. Without
-       it, every valid lane counts an error and no word is sent; the tie no
-       longer falls to the lowest-numbered valid lane.
+       it, every valid lane counts an error and no word is sent.
      - ``+test=sparse_tags``
    * - DR-18
      - The top's drop analysis would load its grid with the delay-line SRAMs
@@ -215,8 +217,8 @@ stood; where that run failed, the design was changed at the cause.
        the reference cluster, so the correct lane counted the error and the
        slot dispatched the stale reply.
      - high
-     - Each cluster has one vote: a lane that repeats a lower-numbered lane's
-       cluster does not vote, and the tie goes to the reference cluster.
+     - Every valid lane whose tag differs from the reference cluster's has a
+       tag error, however many lanes carry that tag.
      - ``+test=repeat_lanes``
 
 Changes since the second review

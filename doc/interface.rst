@@ -136,24 +136,16 @@ slot's reference cluster (SLOT[s]) is read from the aligned bus directly,
 whether or not a lane selects it, and it must reply to every lookup that the
 slot serves: the host chooses it so.
 
-The tag check counts each cluster once. A lane that selects the same cluster
-as a lower-numbered lane of its slot is a repeat lane: it is valid or not, and
-carries a tag, like that lane, but it has no vote. The voting lanes are the
-valid lanes that are not repeat lanes.
+The slot's tag is the tag of its reference cluster on the aligned bus. A valid
+lane has a tag error when the reference cluster is not valid, when SLOT[s]
+names no cluster, or when the lane's tag differs from the reference cluster's
+tag. A reply that arrives without the reference cluster's reply to the same
+lookup is therefore always counted and never dispatched, however many lanes
+select its cluster, with lookups back to back or far apart. When the reference
+cluster is not valid, the slot sends no word for that lookup.
 
-* When the reference cluster is valid, the slot's tag is the tag that more
-  voting lanes carry than any other tag. When no tag has such a majority, the
-  slot's tag is the reference cluster's tag.
-* When the reference cluster is not valid, or SLOT[s] names no cluster, the
-  slot has no tag. Every valid lane of the slot then has a tag error, and the
-  slot sends no word for that lookup. A reply that arrives without the
-  reference cluster's reply to the same lookup is therefore always counted
-  and never dispatched, with lookups back to back or far apart.
-
-A valid lane whose tag differs from the slot's tag has a tag error. It
-increments the lane's ERRORS counter at the lookup's merge edge (t0 + 6 + D
-below) and is treated as a miss. A repeat lane has a tag error exactly when
-the lane that it repeats has one.
+A lane with a tag error increments its ERRORS counter at the lookup's merge
+edge (t0 + 6 + D below) and is treated as a miss.
 
 A slot that should send no words is left with no valid lane, by giving each
 of its lanes a select field of ``LANE_SPAN`` or more.
@@ -436,9 +428,15 @@ Where requests meet
        does not reply to (a misaligned line, traffic sparse or not)
      - Every valid lane of the slot counts a tag error and the slot sends no
        word.
-   * - Several lanes of a slot select one misaligned cluster
-     - That cluster has one vote, so it cannot outvote the reference cluster.
-       The error is counted on the lanes that select the misaligned cluster.
+   * - Several lanes of a slot select one misaligned cluster, or clusters
+       misaligned alike
+     - Each of these lanes has a tag error and is treated as a miss, however
+       many they are. The error is counted on the lanes that select the
+       misaligned clusters.
+   * - The slot's reference cluster is misaligned
+     - Its tag is the slot's tag. A lane that selects it is dispatched with
+       the stale reply, and the lanes of the aligned clusters count tag
+       errors. Set the reference cluster's delay right first.
    * - DELAY written during traffic
      - The cluster's aligned valid is 0 while its line refills, as above.
        Replies in flight in the line are lost. Write DELAY with traffic
@@ -463,14 +461,22 @@ Where requests meet
 Reset
 -----
 
-``rst_n`` passes a two-stage synchronizer in the top. The synchronized reset
-is registered beside each partition and again inside it, so the partitions
-leave reset two edges after the top. Hold ``rst_n`` low for at least 8 cycles.
+``rst_n`` passes a two-stage synchronizer in the top. When ``rst_n`` is first
+sampled low at edge s, the top's synchronized reset is asserted from edge
+s + 1, and the top's registers take their reset values at edge s + 2. The
+synchronized reset is registered beside each partition and again inside it,
+so the partitions enter and leave reset two edges after the top. Hold
+``rst_n`` low for at least 8 cycles.
 Every register reset is synchronous. Valid bits, counters, configuration and
 control state are reset. Payload registers and the memories are not.
 
-``cfg_in_ready`` and ``cfg_out_valid`` are 0 while any level is in reset, and
-every bit 184 of ``insn_word`` is 0.
+``cfg_in_ready`` and ``cfg_out_valid`` are gated with the top's synchronized
+reset, so both are 0 from edge s + 1 until the top leaves reset. No word is
+taken on ``cfg_in`` from edge s + 2 on, and no response is handed over.
+``cfg_in_ready`` then stays 0 until the partitions have left reset too.
+Every bit 184 of ``insn_word`` is 0 from edge s + 4 until traffic is enabled
+again after reset. Words of lookups that were already in the partitions are
+still sent at edges s + 2 and s + 3, and they are the right words.
 
 Partition ports
 ---------------

@@ -93,7 +93,8 @@ for every cluster by setting
 where L\ :sub:`max` is the longest lookup latency. The slowest cluster then
 gets the minimum delay of 1, and the latency spread that the block can
 compensate is 31 cycles. A wrong D shows up in the tag check as errors on the
-lanes that select the misaligned cluster. As long as the tag advances with
+lanes that select the misaligned cluster, unless that cluster is the slot's
+reference cluster (Tag check). As long as the tag advances with
 every lookup, a misalignment within the delay range always changes the tag,
 because D spans 32 cycles and the tag has 64 values.
 
@@ -112,31 +113,28 @@ is the same at every value. The value built is 12.
 Tag check
 ~~~~~~~~~
 
-The tag check compares the valid lanes of a slot with each other. It also
-reads the slot's reference cluster straight from the aligned bus, and that
-cluster must reply to every lookup of the slot. Each cluster has one vote: a lane that
-selects the same cluster as a lower-numbered lane of the slot does not vote
-(DR-19). The slot's tag is the tag carried by more voting lanes than any
-other tag, and a tie is broken by the reference cluster's tag. When the
-reference cluster is not valid, the slot has no tag: every valid lane counts
-an error and the slot sends no word (DR-17). A valid lane with another tag
-than the slot's counts an error in its own counter and is treated as a miss.
+The tag check reads the slot's reference cluster straight from the aligned
+bus, whether or not a lane selects it, and that cluster must reply to every
+lookup of the slot. Its tag is the slot's tag. A valid lane with another tag
+counts an error in its own counter and is treated as a miss, and when the
+reference cluster is not valid every valid lane counts an error and the slot
+sends no word (DR-17). A reply that does not come with the reference cluster's
+reply to the same lookup is therefore never dispatched, however many lanes
+select its cluster and whether the lookups come back to back or far apart
+(DR-19).
 
 The reference cluster's own delay must therefore be right. If it is set one
-cycle off while lookups arrive far apart, its reply comes alone and is sent
-as a word, while the other lanes count errors for the lookup that it missed.
-The counters then show the fault, but on the lanes that were aligned.
+cycle off, its reply sets the slot's tag, so a lane that selects it wins with
+a stale reply while the lanes of the aligned clusters count errors. The
+counters show the fault, but on the aligned lanes (DR-5). A rule that lets
+the lanes outvote the reference cluster would blame the right lanes here, but
+lets one misaligned cluster, or several misaligned alike, outvote a reference
+cluster that no lane selects and be dispatched with nothing counted.
 
-Which lanes repeat a cluster depends only on the lane select fields, so the
-repeat flags are formed from the select registers, beside the select itself,
-and do not lengthen the path from the bus input register. The reference
-cluster's valid bit gates the lanes' valid bits into the merge register, so a
-slot without its reference reads no template and sends no word.
-
-The majority rule is used because it puts the error on the lane whose cluster
-is misaligned (DR-5). With a rule that trusts the reference cluster alone, a
-misaligned reference cluster would make every correct lane count errors and
-fall back to its default, while the stale reply won the merge.
+The compare is six bits wide for each lane and adds one gate level to the
+lane select. The reference cluster's valid bit gates the lanes' valid bits
+into the merge register, so a slot without its reference reads no template
+and sends no word.
 
 Merge and template read
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,7 +193,7 @@ Timing of a lookup.
      - Spine wire of up to 335 um and the partition pin
    * - 5 + D
      - partition
-     - Lane select, reference select and majority tag compare
+     - Lane select, reference select and tag compare
      - Fanout of 16 on each bus bit, a ``LANE_SPAN``:1 select, the tag
        compare
    * - 6 + D
@@ -761,11 +759,14 @@ RTL freeze
 
 The RTL was frozen at commit ``ee6e534``, after the first full pass through
 layout and sign-off called for no change to it. Every later RTL change names
-its reason from a report, a review or a failing test. One change followed,
-at commit ``9d0e103``: the hold of a traffic enable until the delay lines
-have refilled, one vote for each cluster, and the required reference
-cluster, for review cases DR-16, DR-17 and DR-19, whose directed bench runs
-failed on the frozen RTL.
+its reason from a report, a review or a failing test. Two changes followed.
+At commit ``9d0e103`` came the hold of a traffic enable until the delay lines
+have refilled and the required reference cluster, for review cases DR-16,
+DR-17 and DR-19, whose directed bench runs failed on the frozen RTL. Release
+1.3 takes the slot's tag from the reference cluster alone and gates
+``cfg_in_ready`` and ``cfg_out_valid`` with the top's reset. The bench runs
+``+test=unselected_reference`` at both levels and ``+test=config_reset`` at
+the top failed on release 1.2.
 
 Measured size
 ~~~~~~~~~~~~~

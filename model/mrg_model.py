@@ -2,7 +2,7 @@
 
 import bisect
 import itertools
-from collections import Counter, namedtuple
+from collections import namedtuple
 from dataclasses import dataclass
 
 # Sizes
@@ -65,8 +65,11 @@ PARTITION_WRITE_EDGES = 5
 DEFAULT_WRITE_EDGES = 6
 PARTITION_READ_EDGES = 5
 
-# Reset timing, in edges after rst_n is sampled low or high
+# Reset timing, in edges after rst_n is first sampled low or high
+# The top's reset asserts one edge after the first low sample, and cfg_in_ready and cfg_out_valid are 0
+# from then on. Words and other outputs may take up to six edges.
 RESET_ENTRY_EDGES = 6
+CONFIG_RESET_EDGES = 1
 TOP_RESET_EDGES = 1
 PARTITION_RESET_EDGES = 3
 CONFIG_READY_EDGES = 8
@@ -287,24 +290,6 @@ def lane_clusters(selects, slot, lane_span):
     return clusters
 
 
-def slot_tag(tags, reference_tag):
-    """Majority tag of the voting lanes, the reference cluster's tag on a tie."""
-    if None in tags:
-        raise UnknownTag
-    ranked = Counter(tags).most_common(2)
-    if len(ranked) == 1 or ranked[0][1] > ranked[1][1]:
-        return ranked[0][0]
-    return reference_tag
-
-
-def repeat_lanes(clusters):
-    """Lanes that select the cluster of a lower-numbered lane of their slot."""
-    repeats = []
-    for lane, cluster in enumerate(clusters):
-        repeats.append(cluster is not None and cluster in clusters[:lane])
-    return repeats
-
-
 def resolve_slot(bus, clusters, reference, valid, hit):
     lane_valid = [cluster is not None and valid[cluster] == 1 for cluster in clusters]
     if not any(lane_valid):
@@ -316,18 +301,18 @@ def resolve_slot(bus, clusters, reference, valid, hit):
     if reference is None or valid[reference] != 1:
         lanes = tuple(LaneResult(1, 0, 1, None, None) if active else IDLE_LANE for active in lane_valid)
         return SlotResult(lanes, False)
-    if bus[reference].tag is None:
-        raise UnknownTag
 
-    # each cluster votes once
-    repeats = repeat_lanes(clusters)
-    tags = [bus[cluster].tag for cluster, active, repeat in zip(clusters, lane_valid, repeats) if active and not repeat]
-    tag = slot_tag(tags, bus[reference].tag)
+    # the reference cluster sets the slot's tag, whether a lane selects it or not
+    tag = bus[reference].tag
+    if tag is None:
+        raise UnknownTag
     lanes = []
     for cluster, active in zip(clusters, lane_valid):
         if not active:
             lanes.append(IDLE_LANE)
             continue
+        if bus[cluster].tag is None:
+            raise UnknownTag
         error = int(bus[cluster].tag != tag)
         hits = int(hit[cluster] == 1 and not error)
         if hits:
@@ -534,7 +519,7 @@ class Block:
         if self.powered_up:
             return False
         if self.rst_low:
-            return line - self.reset_edge > RESET_ENTRY_EDGES
+            return line - self.reset_edge > CONFIG_RESET_EDGES
         return line <= self.release_edge + PARTITION_RESET_EDGES
 
     def response_choices(self, response, edge):
@@ -610,7 +595,7 @@ class Block:
 
     def _hold_reset(self, edge, inputs, findings):
         self.words = [word_stage(word, [HOLD]) for word in self.words]
-        if edge - self.reset_edge > RESET_ENTRY_EDGES:
+        if edge - self.reset_edge > CONFIG_RESET_EDGES:
             return
         if handshake(inputs.cfg_out_valid, inputs.cfg_out_ready) == 1 and self.responses:
             self._check_response(edge, inputs.cfg_out_data, findings)

@@ -131,14 +131,14 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(lane_data((value, mask), 0), 0)
         self.assertEqual(flags((value, mask)), 0b00100101)
 
-    def majority_case(self, bench, tags, valid=(0, 1, 2, 3), extra=None):
+    def tag_case(self, bench, tags, valid=(0, 1, 2, 3), extra=None):
         replies = {cluster: (1, tags[cluster], 0x40 + cluster, 0x100 + cluster) for cluster in valid}
         replies.update(extra or {})
         edge = lookup(bench, replies)
         bench.idle(8)
         return bench.words_after[edge + 7][0]
 
-    def test_majority_tag_rule(self):
+    def test_reference_tag_rule(self):
         bench = started()
         bench.send(*template_write(0, 0x040, 0xC0DE0040, 0xC0DE0041, 0xC0DE0042, 0xC0DE0043))
         bench.send(*write(0, 0x000, *[lane_register(0, 0x50 + lane, 0) for lane in range(4)]))
@@ -146,20 +146,21 @@ class ModelTest(unittest.TestCase):
         enable_traffic(bench)
         bench.idle(3)
 
-        # three against one: the misaligned lane takes the error
-        word = self.majority_case(bench, {0: 4, 1: 5, 2: 5, 3: 5})
-        self.assertEqual(word[0], pack_word(0xC0DE0041, [0, 0x101, 0x102, 0x103], 0b1110, 1, 1))
-        self.assertEqual(read_back(bench, 0, 0x020), {1})
-        self.assertEqual(read_back(bench, 0, 0x021), {0})
-        self.assertEqual(read_back(bench, 0, 0x02C), {1})
+        # three lanes against the reference cluster 0: the reference's tag decides, however many lanes disagree
+        word = self.tag_case(bench, {0: 4, 1: 5, 2: 5, 3: 5})
+        self.assertEqual(word[0], pack_word(0xC0DE0040, [0x100, 0, 0, 0], 0b0001, 0, 1))
+        self.assertEqual(read_back(bench, 0, 0x020), {0})
+        self.assertEqual(read_back(bench, 0, 0x021), {1})
+        self.assertEqual(read_back(bench, 0, 0x02C), {0})
+        self.assertEqual(read_back(bench, 0, 0x02D), {1})
 
-        # two against two with the reference cluster 0 valid
-        word = self.majority_case(bench, {0: 7, 1: 7, 2: 9, 3: 9})
-        self.assertEqual(word[0], pack_word(0xC0DE0040, [0x100, 0x101, 0, 0], 0b0011, 0, 1))
+        # every lane on the reference's tag
+        word = self.tag_case(bench, {0: 6, 1: 6, 2: 6, 3: 6})
+        self.assertEqual(word[0], pack_word(0xC0DE0040, [0x100, 0x101, 0x102, 0x103], 0b1111, 0, 0))
 
         # two against two with reference cluster 2
         bench.send(*write(0, 0x010, 2))
-        word = self.majority_case(bench, {0: 7, 1: 7, 2: 9, 3: 9})
+        word = self.tag_case(bench, {0: 7, 1: 7, 2: 9, 3: 9})
         self.assertEqual(word[0], pack_word(0xC0DE0042, [0, 0, 0x102, 0x103], 0b1100, 2, 1))
 
         # one against one with the reference cluster not valid: both lanes count and no word is sent
@@ -180,12 +181,23 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(read_back(bench, 0, 0x023), {1})
 
         # reference cluster outside the slot's lanes
-        bench.send(*write(0, 0x010, 6))
-        word = self.majority_case(bench, {0: 7, 1: 7, 2: 9, 3: 9}, extra={6: (0, 9, 0, 0)})
+        bench.send(*write(0, 0x010, 6), *write(0, 0x020, 0, 0, 0, 0))
+        word = self.tag_case(bench, {0: 7, 1: 7, 2: 9, 3: 9}, extra={6: (0, 9, 0, 0)})
         self.assertEqual(word[0], pack_word(0xC0DE0042, [0, 0, 0x102, 0x103], 0b1100, 2, 1))
 
+        # a single valid lane with a stale tag against that reference: a miss with the default pointer
+        word = self.tag_case(bench, {0: 7}, valid=(0,), extra={6: (0, 8, 0, 0)})
+        self.assertEqual(word[0], pack_word(0xDEF00050, [0, 0, 0, 0], 0, 0, 1))
+
+        # two clusters with one stale tag against that reference: both count, the aligned lane hits
+        word = self.tag_case(bench, {0: 7, 1: 7, 2: 9}, valid=(0, 1, 2), extra={6: (0, 9, 0, 0)})
+        self.assertEqual(word[0], pack_word(0xC0DE0042, [0, 0, 0x102, 0], 0b0100, 2, 1))
+        self.assertEqual(read_back(bench, 0, 0x020), {3})
+        self.assertEqual(read_back(bench, 0, 0x021), {2})
+        self.assertEqual(read_back(bench, 0, 0x022), {0})
+
         # reference tag matching neither side: every lane misses, default pointer of lane 0
-        word = self.majority_case(bench, {0: 7, 1: 7, 2: 9, 3: 9}, extra={6: (0, 11, 0, 0)})
+        word = self.tag_case(bench, {0: 7, 1: 7, 2: 9, 3: 9}, extra={6: (0, 11, 0, 0)})
         self.assertEqual(word[0], pack_word(0xDEF00050, [0, 0, 0, 0], 0, 0, 1))
         self.assertClean(bench)
 
@@ -205,7 +217,7 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(read_back(bench, 0, 0x020), {0})
         self.assertClean(bench)
 
-    def test_repeat_lanes_vote_once(self):
+    def test_repeat_lanes_follow_their_cluster(self):
         bench = started()
         lanes = [lane_register(5, 0x10, 0x10), lane_register(4, 0x11, 0x11), lane_register(3, 0x12, 0x12), lane_register(11, 0x13, 0x13)]
         bench.send(*write(0, 0x000, *lanes), *write(0, 0x010, 2))
@@ -213,7 +225,7 @@ class ModelTest(unittest.TestCase):
         enable_traffic(bench)
         bench.idle(3)
 
-        # cluster 5 stale on three lanes against cluster 2: the reference breaks the tie
+        # cluster 5 stale on three lanes against the reference cluster 2: every lane on cluster 5 counts
         edge = lookup(bench, {5: (1, 20, 0x60, 0x105), 2: (1, 21, 0x61, 0x102)})
         bench.idle(8)
         self.assertEqual(bench.words_after[edge + 7][0][0], pack_word(0x61, [0x10, 0x11, 0x12, 0x102], 0b1000, 3, 1))
@@ -225,6 +237,14 @@ class ModelTest(unittest.TestCase):
         edge = lookup(bench, {5: (1, 22, 0x60, 0x105), 2: (1, 22, 0x61, 0x102)})
         bench.idle(8)
         self.assertEqual(bench.words_after[edge + 7][0][0], pack_word(0x60, [0x105, 0x105, 0x105, 0x102], 0b1111, 0, 0))
+
+        # the stale cluster 5 as the reference: its lanes hit, and the aligned lane 3 counts instead
+        bench.send(*write(0, 0x010, 5))
+        edge = lookup(bench, {5: (1, 22, 0x60, 0x105), 2: (1, 23, 0x61, 0x102)})
+        bench.idle(8)
+        self.assertEqual(bench.words_after[edge + 7][0][0], pack_word(0x60, [0x105, 0x105, 0x105, 0x13], 0b0111, 0, 1))
+        self.assertEqual(read_back(bench, 0, 0x020), {1})
+        self.assertEqual(read_back(bench, 0, 0x023), {1})
         self.assertClean(bench)
 
     def test_control_waits_for_refill(self):
@@ -249,10 +269,11 @@ class ModelTest(unittest.TestCase):
         bench = started(error_count_edge=error_edge)
         enable_traffic(bench)
         bench.idle(3)
-        misaligned = {0: (1, 4, 0, 0), 1: (1, 5, 0, 0), 2: (1, 5, 0, 0)}
+        # lane 1 against the reference cluster 0
+        misaligned = {0: (1, 5, 0, 0), 1: (1, 4, 0, 0), 2: (1, 5, 0, 0)}
         lookup(bench, misaligned)
         bench.idle(8)
-        bench.pending.extend(write(0, 0x020, 0))
+        bench.pending.extend(write(0, 0x021, 0))
         if offset < 0:
             bench.step(replies=misaligned)
             bench.step()
@@ -265,7 +286,7 @@ class ModelTest(unittest.TestCase):
             bench.step(replies=misaligned)
         bench.idle(8)
         self.assertClean(bench)
-        return read_back(bench, 0, 0x020)
+        return read_back(bench, 0, 0x021)
 
     def test_counter_clear_against_increment(self):
         # counting at the tag compare edge, which is sample edge + 5 at D = 1
@@ -450,6 +471,21 @@ class ModelTest(unittest.TestCase):
         for edge in range(release, release + 9):
             findings += bench.block.edge(PortInputs(cfg_in_valid=1, cfg_in_ready=0, cfg_in_data=(0, ones(64))))
         self.assertTrue(any("after reset" in str(finding) for finding in findings))
+
+    def test_handshake_low_one_edge_into_reset(self):
+        bench = started()
+        bench.step(rst_n=0)
+        offered = PortInputs(rst_n=0, cfg_in_valid=1, cfg_in_ready=1, cfg_in_data=(0, ones(64)), cfg_out_valid=1, cfg_out_ready=0)
+
+        # the outputs before the top's reset asserts may still be high
+        self.assertIsNone(bench.block.expected().cfg_in_ready)
+        self.assertEqual(bench.block.edge(offered), [])
+
+        # from the edge after the first low sample both are 0
+        self.assertEqual(bench.block.expected().cfg_in_ready, 0)
+        self.assertEqual(bench.block.expected().cfg_out_valid, 0)
+        fields = {finding.field for finding in bench.block.edge(offered)}
+        self.assertEqual(fields, {"cfg_in_ready during reset", "cfg_out_valid during reset"})
 
     def test_unknown_reply_valid(self):
         bench = started()

@@ -26,9 +26,6 @@ module mrg_partition_slot #(
   logic [3:0]        select_hit;
   logic [3:0][5:0]   select_tag;
   logic [3:0]        select_error;
-  logic [3:0]        select_cluster;
-  logic [3:0][3:0]   select_index;
-  logic [3:0]        select_repeat;
   logic [15:0]       reference_window_valid;
   logic [15:0][5:0]  reference_window_tag;
   logic              reference_valid;
@@ -81,24 +78,6 @@ module mrg_partition_slot #(
     assign select_tag[j] = select_payload[j][43:38];
   end
 
-  // Find lanes that repeat a lower lane's cluster
-  // These flags follow the select registers alone, so they stay off the path from the bus register.
-  for (genvar j = 0; j < 4; j++) begin : g_cluster_index
-    localparam int BASE = (4 * SLOT + j) % 12;
-
-    assign select_cluster[j] = lane_select[j] < 4'(LANE_SPAN);
-    assign select_index[j]   = 4'((BASE + int'(lane_select[j])) % 12);
-  end
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      select_repeat[j] = 1'b0;
-      for (int l = 0; l < j; l++) begin
-        select_repeat[j] = select_repeat[j] || (select_cluster[l] && select_index[l] == select_index[j]);
-      end
-    end
-  end
-
   // Select the reference cluster from the whole bus
   for (genvar c = 0; c < 16; c++) begin : g_reference
     if (c < 12) begin : g_cluster
@@ -116,7 +95,6 @@ module mrg_partition_slot #(
   // Compare tags across the slot
   mrg_partition_tag_check u_tag_check (
     .lane_valid      (select_valid),
-    .lane_repeat     (select_repeat),
     .lane_tag        (select_tag),
     .reference_valid (reference_valid),
     .reference_tag   (reference_tag),

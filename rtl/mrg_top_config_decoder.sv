@@ -41,6 +41,7 @@ module mrg_top_config_decoder (
   localparam logic [2:0] DRAIN_CYCLES = 3'd4;
 
   logic        running;
+  logic        ready;
   logic        take;
   logic        input_valid;
   logic        input_clock;
@@ -357,10 +358,15 @@ module mrg_top_config_decoder (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      cfg_in_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      cfg_in_ready <= running && !hold_next;
+      ready <= running && !hold_next;
     end
   end
+
+  // Refuse words while the top is in reset
+  // The registered ready falls only at the edge after the reset asserts, so it is gated with the
+  // reset itself, and no word is taken at an edge at which the decoder's registers are reset.
+  assign cfg_in_ready = ready && !reset;
 
 endmodule

@@ -15,6 +15,7 @@ module mrg_top_response_buffer (
   input  logic        cfg_out_ready
 );
 
+  logic        valid;
   logic        pop;
   logic        load;
   logic        data_clock;
@@ -38,13 +39,18 @@ module mrg_top_response_buffer (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      cfg_out_valid <= 1'b0;
+      valid <= 1'b0;
     end else if (load) begin
-      cfg_out_valid <= 1'b1;
+      valid <= 1'b1;
     end else if (pop) begin
-      cfg_out_valid <= 1'b0;
+      valid <= 1'b0;
     end
   end
+
+  // Offer no response while the top is in reset
+  // The registered valid falls only at the edge after the reset asserts, so it is gated with the
+  // reset itself.
+  assign cfg_out_valid = valid && !reset;
 
   // Load the response
   clock_gate u_data_gate (

@@ -59,7 +59,7 @@ package mrg_partition_ref_pkg;
     longint       templates_checked;
     longint       responses_checked;
     longint       tag_errors;
-    longint       ties;
+    longint       stale_lanes;
     longint       unreferenced;
     longint       templates_written;
     longint       templates_dropped;
@@ -72,7 +72,7 @@ package mrg_partition_ref_pkg;
       templates_checked = 0;
       responses_checked = 0;
       tag_errors = 0;
-      ties = 0;
+      stale_lanes = 0;
       unreferenced = 0;
       templates_written = 0;
       templates_dropped = 0;
@@ -296,25 +296,17 @@ package mrg_partition_ref_pkg;
       foreach (lanes[s]) begin
         lanes_t slot_lanes;
         logic [5:0] tags [4];
-        int clusters [4];
-        bit voting [4];
-        int count [4];
         int ref_cluster;
         bit ref_valid;
-        int best;
-        int best_lane;
-        bit unique_best;
         logic [5:0] slot_tag;
         slot_lanes = '0;
         for (int j = 0; j < 4; j++) begin
           int lane;
           lane = 4 * s + j;
           tags[j] = '0;
-          clusters[j] = -1;
           if (select[lane] < LANE_SPAN) begin
             reply_t reply;
-            clusters[j] = (lane + int'(select[lane])) % CLUSTERS;
-            reply = bus[clusters[j]];
+            reply = bus[(lane + int'(select[lane])) % CLUSTERS];
             slot_lanes.valid[j] = reply.valid;
             slot_lanes.hit[j] = reply.valid & reply.hit;
             slot_lanes.ptr[j] = reply.ptr;
@@ -323,49 +315,11 @@ package mrg_partition_ref_pkg;
           end
         end
 
-        // A lane on the cluster of a lower lane repeats it and has no vote
-        for (int j = 0; j < 4; j++) begin
-          voting[j] = slot_lanes.valid[j];
-          for (int m = 0; m < j; m++)
-            if (clusters[m] >= 0 && clusters[m] == clusters[j]) voting[j] = 0;
-        end
-
+        // Take the slot's tag from the reference cluster, selected by a lane or not
         ref_cluster = int'(reference[s]);
         ref_valid = ref_cluster < CLUSTERS && bus[ref_cluster].valid;
-
-        // Majority of the voting lanes, a tie to the reference cluster
-        best = 0;
-        best_lane = -1;
-        unique_best = 0;
-        for (int j = 0; j < 4; j++) begin
-          count[j] = 0;
-          if (voting[j])
-            for (int m = 0; m < 4; m++)
-              if (voting[m] && tags[m] == tags[j]) count[j]++;
-        end
-        for (int j = 0; j < 4; j++) begin
-          if (voting[j] && count[j] > best) begin
-            best = count[j];
-            best_lane = j;
-            unique_best = 1;
-          end
-          else if (voting[j] && best_lane >= 0 && count[j] == best && tags[j] != tags[best_lane]) begin
-            unique_best = 0;
-          end
-        end
-        slot_tag = '0;
-        if (ref_valid && slot_lanes.valid != 0) begin
-          if (unique_best) begin
-            slot_tag = tags[best_lane];
-          end
-          else begin
-            ties++;
-            slot_tag = bus[ref_cluster].tag;
-          end
-        end
-        else if (slot_lanes.valid != 0) begin
-          unreferenced++;
-        end
+        slot_tag = ref_valid ? bus[ref_cluster].tag : '0;
+        if (!ref_valid && slot_lanes.valid != 0) unreferenced++;
         slot_lanes.send = ref_valid && slot_lanes.valid != 0;
 
         // Without the reference cluster the slot has no tag, so every valid lane is in error
@@ -374,6 +328,7 @@ package mrg_partition_ref_pkg;
           if (slot_lanes.error[j]) begin
             slot_lanes.hit[j] = 1'b0;
             tag_errors++;
+            if (ref_valid) stale_lanes++;
           end
         end
         lanes[s] = slot_lanes;

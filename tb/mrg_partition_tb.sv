@@ -81,6 +81,7 @@ module mrg_partition_tb;
   int          ptr_high;
   logic [5:0]  lookup_tag;
   bit          all_valid;
+  logic [11:0] late_clusters;
 
   // Tag cases on clusters 0 to 4
   int          pattern_step;
@@ -89,6 +90,9 @@ module mrg_partition_tb;
 
   // Responses seen, oldest first
   logic [63:0] responses [$];
+
+  // Words sent by each slot
+  int          words_sent [LOCAL_SLOTS];
 
   event cycle_done;
 
@@ -101,6 +105,7 @@ module mrg_partition_tb;
       #(low_ps - 2);
       model.check(cycle - 1, insn_word, cfg_rsp_valid, cfg_rsp_data);
       if (cfg_rsp_valid === 1'b1 && cycle - 1 >= model.compare_from) responses.push_back(cfg_rsp_data);
+      for (int s = 0; s < LOCAL_SLOTS; s++) if (insn_word[WORD_BITS * s + 184] === 1'b1) words_sent[s]++;
       #1;
       clk = 1'b1;
       model.step(cycle, rst_n, traffic_enable, bus_valid, bus_hit, bus_tag, bus_ptr, bus_data, driven);
@@ -155,6 +160,7 @@ module mrg_partition_tb;
       logic [5:0] tag;
       tag = lookup_tag;
       if (tag_choices > 0) tag = 6'(rng.below(tag_choices));
+      if (late_clusters[c]) tag = lookup_tag - 6'd1;
       if (rng.chance(corrupt_percent)) tag = tag ^ 6'(1 + rng.below(63));
       bus_valid[c] = traffic && enable_level && lookup && (all_valid || rng.chance(valid_percent));
       bus_hit[c] = rng.chance(hit_percent);
@@ -446,9 +452,9 @@ module mrg_partition_tb;
     drain();
     read_everything();
     flush();
-    if (model.ties < 100 || model.unreferenced < 100 || model.tag_errors < 1000)
-      model.flag($sformatf("tag cases too few: %0d ties, %0d without reference, %0d errors", model.ties,
-                           model.unreferenced, model.tag_errors));
+    if (model.stale_lanes < 1000 || model.unreferenced < 100 || model.tag_errors < 1000)
+      model.flag($sformatf("tag cases too few: %0d off the reference tag, %0d without reference, %0d errors",
+                           model.stale_lanes, model.unreferenced, model.tag_errors));
   endtask
 
   task automatic run_saturate();
@@ -600,10 +606,83 @@ module mrg_partition_tb;
     flush();
   endtask
 
+  // Read every ERRORS counter and compare it with the words of the lanes' slots
+  task automatic expect_errors(string text, logic [15:0] counting);
+    responses.delete();
+    for (int i = 0; i < LANES; i++) read_register(ADDR_ERRORS + i);
+    flush();
+    $display("%s: errors %p, words %p", text, responses, words_sent);
+    for (int i = 0; i < LANES; i++) begin
+      int expected;
+      expected = counting[i] ? words_sent[i / 4] : 0;
+      if (words_sent[i / 4] < 200)
+        model.flag($sformatf("%s: slot %0d sent %0d words", text, i / 4, words_sent[i / 4]));
+      if (responses.size() != LANES || responses[i] != 64'(expected))
+        model.flag($sformatf("%s: lane %0d counted %0d tag errors, expected %0d", text, i,
+                             responses.size() == LANES ? responses[i] : 64'hx, expected));
+    end
+  endtask
+
+  task automatic run_unselected_reference();
+    int late [2];
+    int other;
+    int slot_clusters [4][4];
+    logic [15:0] late_lanes;
+    phase("unselected_reference: two clusters a lookup late, references that no lane selects");
+    late[0] = rng.below(CLUSTERS);
+    do late[1] = rng.below(CLUSTERS); while (late[1] == late[0]);
+    do other = rng.below(CLUSTERS); while (other == late[0] || other == late[1]);
+    $display("late clusters %0d and %0d, aligned lane cluster %0d", late[0], late[1], other);
+    slot_clusters = '{'{late[0], -1, -1, -1}, '{-1, late[0], -1, late[0]}, '{late[0], late[0], late[0], late[0]},
+                      '{late[0], late[1], other, -1}};
+    late_lanes = 16'b0011_1111_1010_0001;
+    load_templates(16);
+    for (int i = 0; i < LANES; i++) begin
+      int cluster;
+      cluster = slot_clusters[i / 4][i % 4];
+      write_register(ADDR_LANE + i, lane_word(cluster < 0 ? 14 : select_for(i, cluster), rng.below(16),
+                                              30'(rng.next())));
+    end
+    for (int s = 0; s < LOCAL_SLOTS; s++) begin
+      int reference;
+      do reference = rng.below(CLUSTERS);
+      while (reference == late[0] || reference == late[1] || reference == other);
+      write_register(ADDR_SLOT + s, 64'(reference));
+    end
+    flush();
+
+    phase("unselected_reference: 300 lookups back to back");
+    traffic_mix(100, 100, 50, 0);
+    all_valid = 1;
+    ptr_high = 15;
+    late_clusters[late[0]] = 1'b1;
+    late_clusters[late[1]] = 1'b1;
+    traffic = 1;
+    foreach (words_sent[s]) words_sent[s] = 0;
+    set_enable(1);
+    cycles(300);
+    set_enable(0);
+    drain();
+    expect_errors("unselected_reference", late_lanes);
+
+    // A late reference sets the tag of its slot, so the lanes of aligned clusters count instead
+    phase("unselected_reference: every slot referenced to a late cluster");
+    clear_counters();
+    for (int s = 0; s < LOCAL_SLOTS; s++) write_register(ADDR_SLOT + s, 64'(late[0]));
+    flush();
+    foreach (words_sent[s]) words_sent[s] = 0;
+    set_enable(1);
+    cycles(300);
+    set_enable(0);
+    drain();
+    expect_errors("late reference", 16'b0100_0000_0000_0000);
+  endtask
+
   task automatic finish_run();
     $display("checked %0d words, %0d template fields, %0d read responses", model.words_checked,
              model.templates_checked, model.responses_checked);
-    $display("%0d tag errors, %0d ties, %0d without reference", model.tag_errors, model.ties, model.unreferenced);
+    $display("%0d tag errors, %0d off the reference tag, %0d without reference", model.tag_errors, model.stale_lanes,
+             model.unreferenced);
     $display("template writes %0d taken, %0d dropped; %0d reset edges", model.templates_written,
              model.templates_dropped, model.reset_edges);
     if (model.failures != 0) $display("BENCH FAIL %0d mismatches", model.failures);
@@ -621,6 +700,7 @@ module mrg_partition_tb;
     all_valid = 0;
     pattern_step = 0;
     pattern_end = 0;
+    late_clusters = '0;
   endtask
 
   task automatic run_test(string name);
@@ -631,6 +711,7 @@ module mrg_partition_tb;
       "tags": run_tags();
       "saturate": run_saturate();
       "reset": run_reset();
+      "unselected_reference": run_unselected_reference();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -201,7 +201,7 @@ package mrg_ref_pkg;
     longint       templates_checked;
     longint       responses_checked;
     longint       tag_errors;
-    longint       ties;
+    longint       stale_lanes;
     longint       unreferenced;
 
     // Last CONTROL data word, for the bench's own checks
@@ -218,7 +218,7 @@ package mrg_ref_pkg;
       templates_checked = 0;
       responses_checked = 0;
       tag_errors = 0;
-      ties = 0;
+      stale_lanes = 0;
       unreferenced = 0;
       control_taken = -1;
       control_next = -1;
@@ -229,8 +229,8 @@ package mrg_ref_pkg;
       reset_low_edge = -1000;
       reset_high_edge = -1000;
       compare_from = 64'sh3fff_ffff_ffff_ffff;
-      // The block may show anything until reset has acted, six edges after power-up
-      responses_ignored_until = 6;
+      // Check words from six edges after rst_n is first sampled low, and responses from two
+      responses_ignored_until = 1;
       foreach (template_known[s, e]) begin
         template_known[s][e] = 0;
         template_word[s][e] = '0;
@@ -301,12 +301,18 @@ package mrg_ref_pkg;
       int slot;
       slot = int'(k & (INPUT_DEPTH - 1));
 
+      // Flag a word taken while the block is in reset
+      if (fire && handshake_low(k - 1))
+        fail($sformatf("cycle %0d: configuration word taken while the block is in reset, rst_n low from cycle %0d",
+                       k, reset_low_edge));
+
       if (!rst_n) begin
         if (!in_reset) begin
           in_reset = 1;
           reset_low_edge = k;
           compare_from = k + 6;
-          responses_ignored_until = k + 6;
+          // A response can still be taken at edge k + 1, with its read already cleared here
+          responses_ignored_until = k + 1;
           if (reads.size() != 0)
             $display("cycle %0d: reset drops %0d read responses in flight", k, reads.size());
         end
@@ -339,6 +345,14 @@ package mrg_ref_pkg;
       update_counters();
       record_counts(k);
       if (fire) accept(k, word_in);
+    endfunction
+
+    // Cycles in which cfg_in_ready and cfg_out_valid must be 0
+    // They fall with the top's reset, one edge after rst_n is first sampled low. After rst_n is first sampled
+    // high at edge r they stay 0 through cycle r + 2, because the partitions leave reset later.
+    function bit handshake_low(longint k);
+      if (in_reset) return k >= reset_low_edge + 1;
+      return k <= reset_high_edge + 2;
     endfunction
 
     // Word register, edge E + 5
@@ -406,16 +420,10 @@ package mrg_ref_pkg;
       foreach (selected[s]) begin
         lanes_t lanes;
         logic [5:0] tags [4];
-        int clusters [4];
-        bit voting [4];
         int part;
         int local_slot;
         int ref_cluster;
         bit ref_valid;
-        int count [4];
-        int best;
-        int best_lane;
-        bit unique_best;
         logic [5:0] slot_tag;
         part = s / 4;
         local_slot = s % 4;
@@ -424,11 +432,9 @@ package mrg_ref_pkg;
           int lane;
           lane = 4 * local_slot + j;
           tags[j] = '0;
-          clusters[j] = -1;
           if (select[part][lane] < LANE_SPAN) begin
             reply_t reply;
-            clusters[j] = (lane + int'(select[part][lane])) % CLUSTERS;
-            reply = aligned[row][clusters[j]];
+            reply = aligned[row][(lane + int'(select[part][lane])) % CLUSTERS];
             lanes.valid[j] = reply.valid;
             lanes.hit[j] = reply.valid & reply.hit;
             lanes.ptr[j] = reply.ptr;
@@ -437,49 +443,11 @@ package mrg_ref_pkg;
           end
         end
 
-        // A lane on the cluster of a lower lane repeats it and has no vote
-        for (int j = 0; j < 4; j++) begin
-          voting[j] = lanes.valid[j];
-          for (int m = 0; m < j; m++)
-            if (clusters[m] >= 0 && clusters[m] == clusters[j]) voting[j] = 0;
-        end
-
+        // Take the slot's tag from the reference cluster, selected by a lane or not
         ref_cluster = int'(reference[part][local_slot]);
         ref_valid = ref_cluster < CLUSTERS && aligned[row][ref_cluster].valid;
-
-        // Majority of the voting lanes, a tie to the reference cluster
-        best = 0;
-        best_lane = -1;
-        unique_best = 0;
-        for (int j = 0; j < 4; j++) begin
-          count[j] = 0;
-          if (voting[j])
-            for (int m = 0; m < 4; m++)
-              if (voting[m] && tags[m] == tags[j]) count[j]++;
-        end
-        for (int j = 0; j < 4; j++) begin
-          if (voting[j] && count[j] > best) begin
-            best = count[j];
-            best_lane = j;
-            unique_best = 1;
-          end
-          else if (voting[j] && best_lane >= 0 && count[j] == best && tags[j] != tags[best_lane]) begin
-            unique_best = 0;
-          end
-        end
-        slot_tag = '0;
-        if (ref_valid && lanes.valid != 0) begin
-          if (unique_best) begin
-            slot_tag = tags[best_lane];
-          end
-          else begin
-            ties++;
-            slot_tag = aligned[row][ref_cluster].tag;
-          end
-        end
-        else if (lanes.valid != 0) begin
-          unreferenced++;
-        end
+        slot_tag = ref_valid ? aligned[row][ref_cluster].tag : '0;
+        if (!ref_valid && lanes.valid != 0) unreferenced++;
         lanes.send = ref_valid && lanes.valid != 0;
 
         // Without the reference cluster the slot has no tag, so every valid lane is in error
@@ -488,6 +456,7 @@ package mrg_ref_pkg;
           if (lanes.error[j]) begin
             lanes.hit[j] = 1'b0;
             tag_errors++;
+            if (ref_valid) stale_lanes++;
           end
           lane_error[part][4 * local_slot + j] = lanes.error[j];
         end

@@ -69,10 +69,9 @@ module mrg_tb;
   bit          in_fire;
   bit          out_fire;
 
-  // Reset windows in which the configuration lanes must be quiet
+  // Reset level, the phase that drives it and the first word after it
   bit          reset_level;
-  longint      quiet_from;
-  longint      quiet_to;
+  bit          reset_in_high_phase;
   longint      first_word_deadline;
 
   // Reply generator
@@ -128,7 +127,9 @@ module mrg_tb;
       clk = 1'b1;
       model.step(cycle, rst_n, reply_valid, reply_hit, reply_tag, reply_ptr, reply_data, in_fire, cfg_in_data);
       after_edge();
-      #(high_ps);
+      #(high_ps / 2);
+      if (reset_in_high_phase) drive_reset(cycle + 1);
+      #(high_ps - high_ps / 2);
       clk = 1'b0;
       cycle++;
       if (cycle > cycle_limit) begin
@@ -198,7 +199,7 @@ module mrg_tb;
 
   // Outputs stay quiet while any level is in reset
   task automatic check_quiet(longint k);
-    if (k >= quiet_from && k <= quiet_to) begin
+    if (model.handshake_low(k)) begin
       if (cfg_in_ready !== 1'b0)
         model.fail($sformatf("cycle %0d: cfg_in_ready high during reset", k));
       if (cfg_out_valid !== 1'b0)
@@ -235,19 +236,15 @@ module mrg_tb;
     if (measuring) measured_cycles++;
   endtask
 
+  // Drive rst_n for the given edge
+  task automatic drive_reset(longint sample);
+    if (rst_n === 1'b0 && reset_level && host_queue.size() != 0) first_word_deadline = sample + 8;
+    rst_n = reset_level;
+  endtask
+
   // Inputs for the coming edge
   task automatic drive_inputs();
-    if (rst_n !== reset_level) begin
-      if (!reset_level) begin
-        quiet_from = cycle + 6;
-        quiet_to = 64'sh3fff_ffff_ffff_ffff;
-      end
-      else begin
-        quiet_to = cycle + 1;
-        if (host_queue.size() != 0) first_word_deadline = cycle + 8;
-      end
-    end
-    rst_n = reset_level;
+    if (!reset_in_high_phase) drive_reset(cycle);
 
     if (host_taken) cfg_in_valid = 1'b0;
     host_taken = 0;
@@ -701,7 +698,7 @@ module mrg_tb;
     int delays [CLUSTERS];
     logic [63:0] lanes [$];
     logic [63:0] slots [$];
-    phase("misalign: cluster 0 one cycle late, lanes 0 to 3 on clusters 0 to 3");
+    phase("misalign: cluster 0 one cycle late and the reference of slot 0, lanes 0 to 3 on clusters 0 to 3");
     foreach (delays[c]) delays[c] = 2 + rng.below(20);
     set_delays(delays);
     write_one(TARGET_TOP, ADDR_DELAY, 64'(delay_now[0] + 1));
@@ -735,15 +732,18 @@ module mrg_tb;
     traffic = 0;
     for (int p = 0; p < PARTITIONS; p++) read_registers(p, ADDR_ERRORS, LANES);
     collect();
+
+    // The stale reply of the reference sets the tag of slot 0, so its aligned lanes count the errors
     for (int p = 0; p < PARTITIONS; p++)
-      for (int i = 0; i < LANES; i++)
-        if (model.counter(p, i) != 0 && (i + int'(model.select[p][i])) % CLUSTERS != 0)
-          model.fail($sformatf("partition %0d lane %0d counts errors without selecting cluster 0", p, i));
-    for (int p = 0; p < PARTITIONS; p++)
-      if (model.counter(p, 0) < 300) model.fail($sformatf("partition %0d lane 0 counted only %0d errors", p,
-                                                          model.counter(p, 0)));
-    $display("errors on lane 0 of each partition: %0d %0d %0d %0d", model.counter(0, 0), model.counter(1, 0),
-             model.counter(2, 0), model.counter(3, 0));
+      for (int i = 0; i < LANES; i++) begin
+        if (i >= 1 && i <= 3 && model.counter(p, i) < 300)
+          model.fail($sformatf("partition %0d lane %0d counted only %0d errors against a late reference", p, i,
+                               model.counter(p, i)));
+        if ((i == 0 || i > 3) && model.counter(p, i) != 0)
+          model.fail($sformatf("partition %0d lane %0d counted %0d errors", p, i, model.counter(p, i)));
+      end
+    $display("errors on lanes 0 to 3 of partition 0: %0d %0d %0d %0d", model.counter(0, 0), model.counter(0, 1),
+             model.counter(0, 2), model.counter(0, 3));
   endtask
 
   task automatic run_spaces();
@@ -1387,9 +1387,182 @@ module mrg_tb;
     end
   endtask
 
+  // Words of the slots whose lanes select a misaligned cluster
+  task automatic check_stale_words(logic [3:0] late_lanes [4]);
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int s = 0; s < 4; s++) begin
+        logic [191:0] seen;
+        seen = insn_word[192 * (4 * p + s) +: 192];
+        if (!seen[184]) continue;
+        if (!seen[191] || (seen[188:185] & late_lanes[s]) != 0)
+          model.flag($sformatf("cycle %0d partition %0d slot %0d: hits %b tag error %b, lanes %b on late clusters",
+                               cycle - 1, p, s, seen[188:185], seen[191], late_lanes[s]));
+        for (int j = 0; j < 4; j++)
+          if (late_lanes[s][j] && seen[64 + 30 * j +: 30] != model.default_data[p][4 * s + j])
+            model.flag($sformatf("cycle %0d partition %0d slot %0d lane %0d: data %h of a stale reply", cycle - 1, p, s,
+                                 j, seen[64 + 30 * j +: 30]));
+      end
+  endtask
+
+  task automatic run_unselected_reference();
+    int delays [CLUSTERS];
+    int late [2];
+    int other;
+    int slot_clusters [4][4];
+    logic [3:0] late_lanes [4];
+    phase("unselected_reference: two clusters one edge late, references that no lane selects");
+    foreach (delays[c]) delays[c] = 1 + rng.below(30);
+    delays[rng.below(CLUSTERS)] = 1;
+    set_delays(delays);
+    late[0] = rng.below(CLUSTERS);
+    do late[1] = rng.below(CLUSTERS); while (late[1] == late[0]);
+    do other = rng.below(CLUSTERS); while (other == late[0] || other == late[1]);
+    foreach (late[n]) write_one(TARGET_TOP, ADDR_DELAY + late[n], 64'(delay_now[late[n]] + 1));
+    $display("late clusters %0d and %0d, aligned lane cluster %0d", late[0], late[1], other);
+
+    // Lay out the slots, -1 for a lane on no cluster
+    slot_clusters = '{'{late[0], -1, -1, -1}, '{-1, late[0], -1, late[0]}, '{late[0], late[0], late[0], late[0]},
+                      '{late[0], late[1], other, -1}};
+    late_lanes = '{4'b0001, 4'b1010, 4'b1111, 4'b0011};
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [63:0] lanes [$];
+      logic [63:0] slots [$];
+      for (int i = 0; i < LANES; i++) begin
+        int cluster;
+        cluster = slot_clusters[i / 4][i % 4];
+        lanes.push_back(lane_word(cluster < 0 ? 14 : select_for(i, cluster), rng.below(16), 30'(rng.next())));
+      end
+      for (int s = 0; s < 4; s++) begin
+        int reference;
+        do reference = rng.below(CLUSTERS);
+        while (reference == late[0] || reference == late[1] || reference == other);
+        slots.push_back(64'(reference));
+      end
+      write_registers(p, ADDR_LANE, lanes);
+      write_registers(p, ADDR_SLOT, slots);
+    end
+    load_templates(16);
+    traffic_mix(100, 100, 50, 0);
+    ptr_low = 0;
+    ptr_high = 15;
+    traffic = 1;
+    flush();
+    cycles(40);
+    foreach (words_sent[s]) words_sent[s] = 0;
+    set_traffic(1);
+    flush();
+
+    phase("unselected_reference: 300 lookups back to back, every late lane a miss with a tag error");
+    repeat (300) begin
+      tick();
+      check_stale_words(late_lanes);
+    end
+    set_traffic(0);
+    drain();
+    traffic = 0;
+
+    phase("unselected_reference: every late lane counts every lookup, the aligned lanes none");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [63:0] counts [$];
+      read_values(p, ADDR_ERRORS, LANES, counts);
+      $display("partition %0d errors: %p", p, counts);
+      for (int i = 0; i < LANES; i++) begin
+        int expected;
+        expected = late_lanes[i / 4][i % 4] ? words_sent[4 * p + i / 4] : 0;
+        if (words_sent[4 * p + i / 4] < 300)
+          model.flag($sformatf("partition %0d slot %0d sent %0d words", p, i / 4, words_sent[4 * p + i / 4]));
+        if (counts[i] != 64'(expected))
+          model.flag($sformatf("partition %0d lane %0d counted %0d tag errors, expected %0d", p, i, counts[i],
+                               expected));
+      end
+    end
+  endtask
+
+  // Words that are harmless in any framing: as a header a one-word write to an unused top address, as a
+  // DELAY data word the delay code in bits 4:0
+  function automatic logic [63:0] neutral_word(int code);
+    return header(OP_WRITE, TARGET_TOP, 'h020, code);
+  endfunction
+
+  task automatic run_config_reset();
+    int ready_before;
+    int waiting_before;
+    phase("config_reset: top register writes back to back, 16 resets");
+    for (int n = 0; n < 16; n++) begin
+      bit waiting;
+      int length;
+      longint limit;
+      longint low;
+
+      // Finish any packet that the last reset cut, so that the read below is a header
+      flush();
+      while (model.words_left != 0) begin
+        send(neutral_word(0));
+        flush();
+      end
+
+      // Leave a read response waiting before some of the resets
+      waiting = n % 3 == 0;
+      if (waiting) begin
+        ready_percent = 0;
+        read_registers(TARGET_TOP, ADDR_DELAY + rng.below(CLUSTERS), 1);
+        flush();
+        limit = cycle + 40;
+        while (cfg_out_valid !== 1'b1 && cycle < limit) tick();
+      end
+
+      // Queue a run of DELAY writes, then drop rst_n in the middle of it
+      for (int packet = 0; packet < 4; packet++) begin
+        send(header(OP_WRITE, TARGET_TOP, ADDR_DELAY, CLUSTERS - 1));
+        for (int c = 0; c < CLUSTERS; c++) send(neutral_word(rng.below(32)));
+      end
+      cycles(6 + rng.below(10));
+      length = 8 + rng.below(5);
+      reset_in_high_phase = n % 2;
+      phase($sformatf("config_reset: reset %0d, rst_n low for %0d cycles, driven in the %s phase%s", n, length,
+                      reset_in_high_phase ? "high" : "low", waiting ? ", a response waiting" : ""));
+      reset_level = 0;
+      while (model.in_reset == 0) tick();
+      low = model.reset_low_edge;
+
+      // Show the outputs at edge s, before the reset reaches them
+      if (cycle - 1 == low) begin
+        if (cfg_in_ready === 1'b1) ready_before++;
+        if (cfg_out_valid === 1'b1) waiting_before++;
+        if (waiting && cfg_out_valid !== 1'b1)
+          model.flag($sformatf("cycle %0d: no response waiting as rst_n is first sampled low", low));
+      end
+      else begin
+        model.flag($sformatf("cycle %0d: reset found at cycle %0d", cycle - 1, low));
+      end
+      while (cycle < low + length) begin
+        tick();
+        if (cfg_in_valid !== 1'b1) model.flag($sformatf("cycle %0d: no word offered during reset", cycle - 1));
+      end
+      ready_percent = 100;
+      reset_level = 1;
+      tick();
+      reset_in_high_phase = 0;
+    end
+    flush();
+    while (model.words_left != 0) begin
+      send(neutral_word(0));
+      flush();
+    end
+
+    phase("config_reset: read the delays back");
+    read_registers(TARGET_TOP, ADDR_DELAY, CLUSTERS);
+    collect();
+    $display("cfg_in_ready high at %0d and cfg_out_valid high at %0d of 16 edges at which rst_n was first sampled low",
+             ready_before, waiting_before);
+    if (ready_before < 8 || waiting_before < 5)
+      model.flag("too few resets met a ready input or a waiting response");
+  endtask
+
   task automatic finish_run();
-    $display("checked %0d words, %0d template fields, %0d read responses; %0d tag errors, %0d ties in the model",
-             model.words_checked, model.templates_checked, model.responses_checked, model.tag_errors, model.ties);
+    $display("checked %0d words, %0d template fields, %0d read responses; %0d tag errors, %0d off the reference tag",
+             model.words_checked, model.templates_checked, model.responses_checked, model.tag_errors,
+             model.stale_lanes);
     if (model.failures != 0) $display("BENCH FAIL %0d mismatches", model.failures);
     else $display("BENCH PASS");
     $finish;
@@ -1438,6 +1611,8 @@ module mrg_tb;
       "fill_enable": run_fill_enable();
       "sparse_tags": run_sparse_tags();
       "repeat_lanes": run_repeat_lanes();
+      "unselected_reference": run_unselected_reference();
+      "config_reset": run_config_reset();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1478,8 +1653,7 @@ module mrg_tb;
     scan_in = '0;
     rst_n = 1'b0;
     reset_level = 1'b0;
-    quiet_from = 6;
-    quiet_to = 64'sh3fff_ffff_ffff_ffff;
+    reset_in_high_phase = 0;
     first_word_deadline = -1;
     cfg_in_valid = 1'b0;
     cfg_in_data = '0;
