@@ -93,16 +93,25 @@ proc read_stage {stage} {
 
 # Constraints of one mode, with every warning fatal
 # The fast libraries carry a few arcs that the slow ones lack (STA-1122). The timer reports them when it first
-# builds its graph, which can fall inside read_sdc, and they say nothing about the constraints.
+# builds its graph, which can fall inside read_sdc, and they say nothing about the constraints. A hardened
+# block's view checks its scan enable, so the functional case analysis ties a pin with checks (STA-3793).
+# That is intended where every tied pin is a block's scan enable.
 proc read_mode_constraints {mode} {
   set sdc [file join $::flow_root constraints $::level.$mode.sdc]
   stage_note "reading $sdc"
   tee -variable ::sdc_messages [list read_sdc $sdc]
   set warnings {}
   foreach line [regexp -all -inline -line {^.*WARNING.*$} $::sdc_messages] {
-    if {![string match {*STA-1122*} $line]} {
-      lappend warnings $line
+    if {[string match {*STA-1122*} $line]} {
+      continue
     }
+    if {[regexp {STA-3793\].*unseen here: (.*)\.$} $line -> tied]} {
+      set others [lsearch -all -inline -not [split [string map {", " ","} $tied] ,] "*/$::scan_enable_port"]
+      if {[llength $others] == 0} {
+        continue
+      }
+    }
+    lappend warnings $line
   }
   if {[llength $warnings] > 0} {
     stage_fail "the constraints of mode $mode do not apply cleanly: [lindex $warnings 0]"

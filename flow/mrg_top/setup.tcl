@@ -157,9 +157,12 @@ set grt_setup_margin 25
 set grt_repair_hold 0
 set route_repair_hold 1
 # Setup is repaired once more on the extracted routes, because the spine and hop wires of up to 480
-# um came out up to 90 ps slower than their global-route estimate after a partition change.
+# um came out up to 90 ps slower than their global-route estimate after a partition change. The
+# response wires from the far partition, routed on M2 and M3 behind small inverters, came out 96 ps
+# slower (run p23), so every end under 75 ps is taken, which keeps the global-route stage within
+# its margin of the extracted slack. Two or three ends lie there.
 set route_repair_setup 1
-set route_setup_margin 10
+set route_setup_margin 75
 set route_hold_margin 6
 
 # Input hold on the extracted routes
