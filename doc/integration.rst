@@ -86,8 +86,9 @@ synchronized inside by two flops that stay off the scan chains. Keep ``clk``
 running while ``rst_n`` is low, since every register reset inside is
 synchronous, and hold ``rst_n`` low for at least 8 cycles. A reset always
 covers the whole block. The top clears the bus valids and the traffic enable
-two edges before a partition leaves reset, and from the first edge after
-reset the word valids, ``cfg_out_valid`` and ``cfg_in_ready`` are 0.
+two edges before a partition leaves reset. The interface specification's
+Reset section gives the edges at which the word valids, ``cfg_out_valid``
+and ``cfg_in_ready`` go to 0 after ``rst_n`` falls.
 
 Port budgets
 ------------

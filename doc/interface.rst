@@ -114,13 +114,15 @@ The aligned valid of cluster c is forced to 0 in these cases:
   edge E.
 * The delay line is refilling. After DELAY[c] is written at edge w, or after
   the top's reset releases at edge w, the aligned valid of cluster c is 0 at
-  every aligned edge up to and including w + D(c), with D(c) the new delay.
+  every aligned edge from w + 1 up to and including w + D(c), with D(c) the
+  new delay. The aligned edge w itself is not masked.
 
 Traffic is never enabled while a line refills. A data word that writes 1 to
 CONTROL is taken, then waits in the block with ``cfg_in_ready`` low until the
-refill of every line has ended: CONTROL takes the 1 at edge max(a + 1, w(c) + D(c)) over every cluster
-c, for the word taken at edge a and each line's last DELAY write at w(c), so
-the first aligned edge that traffic enables has every cluster unmasked.
+refill of every line has ended. CONTROL takes the 1 at edge max(a + 1, w + D)
+for the word taken at edge a, over every DELAY write, with w its edge and D
+the delay that it wrote, a superseded write included. The first aligned edge
+that traffic enables then has every cluster unmasked.
 
 Lane selection and tag check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,8 +266,8 @@ Other header bits are ignored and should be 0.
 * A packet with ``op`` 3 is taken with count + 1 data words, and has no
   effect.
 
-Addresses wrap at 2,048 for registers and at 1,024 for template words. A
-write to an address with no register has no effect, also where bit 10 of a
+Addresses wrap at 2,048 for registers and at 1,024 for template words, and
+bit 10 of a template write's address is ignored. A write to an address with no register has no effect, also where bit 10 of a
 partition address is set. A read of such an address, or of a reserved target,
 returns 0. A write to a reserved target has no effect. A template write to
 target 4 or to a reserved target is taken and has no effect. It is never
@@ -282,7 +284,8 @@ the next read waits until the response of the last one has been taken from
 Take ``cfg_out`` words without waiting for ``cfg_in`` to accept more words,
 because the second read of a packet already waits for the first response to
 be taken. A read returns the register value with every
-earlier write in the packet stream applied. Responses are never lost or
+earlier write in the packet stream applied, and a read of REFUSED also counts
+every earlier refused template packet. Responses are never lost or
 reordered, whatever ``cfg_out_ready`` does. The block holds ``cfg_in_ready``
 low while it cannot reserve an entry for the next response, so a host that
 keeps ``cfg_out_ready`` low eventually stalls ``cfg_in``.
@@ -442,10 +445,9 @@ Where requests meet
        Replies in flight in the line are lost. Write DELAY with traffic
        stopped.
    * - Reset in mid-traffic
-     - Every word valid bit, ``cfg_in_ready`` and ``cfg_out_valid`` are 0
-       from at most 6 edges after ``rst_n`` is first sampled low, and stay 0
-       while ``rst_n`` is low. Registers and
-       counters return to their reset values. Template words keep their
+     - Every word valid bit, ``cfg_in_ready`` and ``cfg_out_valid`` go to 0
+       at the edges given under Reset, and stay 0 while ``rst_n`` is low.
+       Registers and counters return to their reset values. Template words keep their
        contents. Replies and read responses in flight are lost.
    * - Replies during reset and after it
      - Replies during reset are dropped. After reset ``traffic_enable`` is
@@ -547,13 +549,15 @@ signed off alone.
 
 A request on ``cfg_req_*`` is captured by the partition's input register at
 edge e. A write then acts at edge e + 1, its default fields at e + 2. A
-template write acts only when the ``traffic_enable`` captured at the same
-edge e is 0, and is dropped otherwise. A read's response is on ``cfg_rsp_*`` after edge e + 2,
+template write acts only when the ``traffic_enable`` captured at edges e - 1
+and e is 0, and is dropped otherwise. A read's response is on ``cfg_rsp_*`` after edge e + 2,
 and holds the register value after edge e + 1. A read of an address with bit
 10 set returns 0. ``traffic_enable`` also selects the owner of the template
 memory port, lookups while it is 1 and configuration while it is 0. The
 owner follows the captured ``traffic_enable`` one edge later, so that the
-last lookup before a stop still reads its template.
+last lookup before a stop still reads its template. A bus reply captured
+while the captured ``traffic_enable`` is 0 is looked up as usual, but the
+template bits of its word are undefined. The top sends none.
 
 A partition acts on its inputs in the first cycle after its reset. With
 ``rst_n`` first sampled high at edge r, bus replies, requests and
