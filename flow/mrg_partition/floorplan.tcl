@@ -31,7 +31,7 @@ if {[llength $srams] != $slot_count} {
   stage_fail "found [llength $srams] $macro_master macros, expected $slot_count"
 }
 
-# Size the core for the target utilization
+# Size the core for the target utilization, or take the frozen outline
 # The scan swap comes after the floorplan, so its growth is counted here.
 set scan_growth [scan_swap_growth]
 set used_area [expr {$cell_area + $scan_growth + $macro_area}]
@@ -39,6 +39,10 @@ set core_area [expr {$used_area / $core_utilization}]
 set core_width [expr {sqrt($core_area / $core_aspect)}]
 set rows [expr {int(round($core_width * $core_aspect / $row_height))}]
 set sites [expr {int(round($core_width / $site_width))}]
+if {[info exists core_rows]} {
+  set rows $core_rows
+  set sites $core_sites
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

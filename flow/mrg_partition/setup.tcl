@@ -11,6 +11,10 @@ set abstract_corners {SS TT FF}
 # line up from the die's corner.
 set core_utilization 0.46
 set core_aspect 0.5
+# The outline was frozen at RTL freeze (156.114 by 80.190 um), and the top is built around it, so the
+# core keeps those rows and sites. A later RTL change then moves the utilization, not the outline.
+set core_rows 281
+set core_sites 2811
 set core_margin 2.16
 set site_name asap7sc7p5t
 
