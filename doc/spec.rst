@@ -610,9 +610,11 @@ The floorplan scripts size both levels from the synthesized netlists by
 query, so the outlines below are measured, not planned. The partition's
 synthesized cells and taps come to less area than planned, so its core is
 smaller than the planned 160 by 80 um at the same 46% utilization, which it
-reaches at the floorplan (46.4%). The top's width follows from the built
-partition row. The figures are those of the RTL after the changes of DR-16
-to DR-19 (run p16 for both levels).
+reached at the floorplan (46.4%) with the RTL after the changes of DR-16 to
+DR-19 (run p16). That outline was frozen at RTL freeze, and the partition's
+floorplan now keeps its 281 rows of 2,811 sites. Release 1.3's tag check is
+smaller, so the frozen core is used to 45.1% (run p23, ``make measure``). The top's width
+follows from the built partition row.
 
 .. list-table::
    :header-rows: 1
