@@ -16,6 +16,32 @@ foreach inst [[design_block] getInsts] {
 }
 global_route -start_incremental
 
+# Give back the port buffers that setup repair took out
+# Setup repair at placement can remove an input's port buffer to speed a path, which leaves the port
+# on logic without a buffer, as sign-off's electrical check found on two configuration inputs of the
+# decoder's ready path (run p23). Each input that drives anything but a buffer or an inverter gets a
+# buffer again in front of all its loads.
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set rebuffered 0
+foreach bterm [[design_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+      -buffer_name eco_port_buffer_$rebuffered -net_name eco_port_buffered_$rebuffered
+    stage_note "port buffer put back on [$bterm getName]"
+    incr rebuffered
+  }
+}
+
 repair_design -slew_margin 40
 
 # Mend the hold that the slew repair took
