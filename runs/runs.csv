@@ -34,3 +34,7 @@ p21,7f4894c,mrg_partition,signoff,SS,func,65.9,0,5.6,0,0,16917,12519,48.5,runs/p
 p21,7f4894c,mrg_top,signoff,SS,func,101.5,0,4.3,0,0,22321,126704,,runs/p21-release-1.2.rst
 p22,b618d25,mrg_partition,signoff,SS,func,65.9,0,5.6,0,0,16917,12519,48.5,runs/p22-release-1.2-signoff.rst
 p22,b618d25,mrg_top,signoff,SS,func,101.5,0,4.3,0,0,22321,126704,,runs/p22-release-1.2-signoff.rst
+p23,bf76bea,mrg_partition,signoff,SS,func,159.2,0,4.7,0,0,,12179,,runs/p23-release-1.3.rst
+p23,bf76bea,mrg_top,signoff,SS,func,76.2,0,2.3,0,0,,,,runs/p23-release-1.3.rst
+p23,9c40839,mrg_partition,signoff,SS,func,175.4,0,5.2,1,0,15598,12519,47.4,runs/p23-release-1.3.rst
+p23,9c40839,mrg_top,signoff,SS,func,120.7,0,0.8,0,0,23153,126704,,runs/p23-release-1.3.rst
