@@ -219,7 +219,7 @@ stood; where that run failed, the design was changed at the cause.
      - high
      - Every valid lane whose tag differs from the reference cluster's has a
        tag error, however many lanes carry that tag.
-     - ``+test=repeat_lanes``
+     - ``+test=repeat_lanes``, ``+test=unselected_reference``
 
 Changes since the second review
 -------------------------------

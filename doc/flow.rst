@@ -146,7 +146,7 @@ Run Fitted to                                          Routed estimate against e
 p03 detailed routes of the partition, M2 to M6         39.0 ps
 p05 global routes of the layout built on the p03 table 13.0 ps, with final setup slack 42 ps lower
 p06 global routes of the layout built on the p05 table 16.0 ps
-p23 global routes of the top, M7 alone                 see run p23
+p23 global routes of the top, M7 alone                 10.9 ps on the top, 16.9 ps on the partition
 === ================================================== ===================================================
 
 A fourth fit on the p06 layout moved the layer values by up to 6%, which is
@@ -154,7 +154,8 @@ the spread from one layout to the next, so the table was left as it is. On
 the top neither a fit on its own routes (run p12) nor estimates priced by the
 extraction rules (run p13) came within 25 ps, and neither was taken into the
 flow. The top's correlation was met later with the partition's table, at
-13.9 ps in run p16 and 11.7 ps in run p18.
+13.9 ps in run p16 and 11.7 ps in run p18, and at 10.9 ps in run p23 with
+M7 fitted to the top.
 
 Stage margins
 -------------

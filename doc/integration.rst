@@ -54,7 +54,7 @@ Clock and reset
 ``clk`` is the only clock. Drive it at 943 ps in functional mode and at 10 ns
 in scan shift. The block's clock tree is balanced inside, and the Liberty view
 gives its insertion delay. Sign-off reads these arrivals at the registers of
-the extracted layout of run p22, as the mean of early and late arrival:
+the extracted layout of run p23, as the mean of early and late arrival:
 
 .. list-table::
    :header-rows: 1
@@ -64,21 +64,21 @@ the extracted layout of run p22, as the mean of early and late arrival:
      - Inside a partition, from its ``clk`` pin, mean
      - Hand-off view of the top, ``max_clock_tree_path``
    * - SS
-     - 407.9 ps
-     - 186.6 ps
-     - 412.0 to 449.9 ps
+     - 408.9 ps
+     - 190.1 ps
+     - 407.4 to 446.9 ps
    * - FF
-     - 243.7 ps
-     - 106.5 ps
-     - 262.6 to 280.8 ps
+     - 249.6 ps
+     - 110.0 ps
+     - 263.8 to 282.0 ps
 
 The view's figures are its latest register with the late derate, over its
-range of input slews. The partition's own view gives 181.8 to 212.8 ps at SS
-and 106.9 to 120.6 ps at FF. The top reaches the four partition ``clk`` pins over a
-buffered H of its own, and the partitions' registers run about 30 ps after
+range of input slews. The partition's own view gives 184.8 to 216.3 ps at SS
+and 113.4 to 126.9 ps at FF. The top reaches the four partition ``clk`` pins over a
+buffered H of its own, and the partitions' registers run 22 to 25 ps after
 the top's at FF, which the instruction-word hold at the ports and the
-partitions' input budgets allow. The delay-line SRAMs are clocked about
-75 ps ahead of the registers that write them at FF, which covers their hold
+partitions' input budgets allow. The delay-line SRAMs are clocked 84 to
+105 ps ahead of the top's registers at FF, which covers their hold
 without cells on their inputs.
 
 ``rst_n`` is active low and may be driven asynchronously, because it is
@@ -231,7 +231,7 @@ the two or three straps of its net below it, the ground bumps half a pitch
 north of the power bumps. ``signoff/mrg_top.toml`` lists every feed point.
 The 3% static drop of the requirements is shared out as 1% inside a partition
 and 2% in the top, from the bumps down, so the chip must hold the bumps at
-its supply voltage. The block draws about 193.2 mW on its workload at TT.
+its supply voltage. The block draws 186.46 mW on its workload at TT (run p23).
 
 Scan
 ----

@@ -7,6 +7,132 @@ the flow library that builds it. A release is named by its commit. The
 hand-off views are built by ``make handoff`` and described in the integration
 notes.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``9a35440``. Its flow and layouts are those of commit
+``9c40839``, and ``9a35440`` adds the record that the sign-off of that
+commit wrote. It mends two faults at the block's ports and times the scan
+enable into the partitions, and it fits M7's wire values to the top. Both
+levels were laid out again from the mended RTL.
+
+- The slot's tag is its reference cluster's tag. A valid lane with another
+  tag has a tag error, however many lanes carry that tag, so a misaligned
+  cluster is never dispatched with nothing counted (interface, Lane
+  selection and tag check). A misaligned reference cluster makes the aligned
+  lanes count the errors, with any traffic.
+- ``cfg_in_ready`` and ``cfg_out_valid`` are 0 from the edge at which the
+  top's synchronized reset asserts, so no configuration word is taken while
+  the decoder is reset (interface, Reset).
+- The timing views of both levels check ``scan_en`` against ``clk``. The
+  top's shift-mode sign-off times the paths into the partitions' ``scan_en``
+  pins through them, and ``make flat-timing`` judges the scan enable from the
+  top's port to every partition scan flop and clock gate in shift mode.
+- M7's unit R and C are fitted to the routed top. The partition's outline is
+  kept as frozen at RTL freeze, and the top's finishing ECO gives back port
+  buffers that setup repair took out.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff``, run p23
+     - Release bars (``--release``), same layouts
+   * - ``mrg_partition``
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed, its faults caught and the record within 2%
+   * - ``mrg_top``
+     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 32 checks passed, its faults caught and the record within 2%
+
+Both levels are judged in func and shift at SS, TT and FF on extracted
+parasitics. The partition's setup slack is +175.4 ps and its hold slack
++5.2 ps, the top's +120.7 ps and +0.8 ps. Every other step of ``make
+signoff`` passed on the same layouts: scan shift on all 38 chains, the
+measurements, flat timing at SS and FF in both modes (setup +110.9 ps, hold
++5.6 ps between registers; the scan enable into the partitions +4,397.6 ps
+and +275.0 ps), SRAM input hold (27.8 ps in the partition, 51.5 ps at the
+top, with no hold cell on an SRAM input), the stage margins of both levels
+and the slack correlation (16.9 ps and 10.9 ps at the 90th percentile).
+
+Clean clone
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Time
+     - Result
+   * - ``.ci/run`` (``make test``, empty ``HOME``), at ``9c40839``
+     - 8.1 min
+     - ``ci: 18 passed, 0 failed``
+   * - ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
+     - 65.4 min
+     - every step passed (``signoff: 0 steps failed``)
+   * - ``signoff run signoff/mrg_partition.toml --release``
+     - 17.1 min
+     - ``SIGNOFF PASS mrg_partition: 31 passed; not applicable: frozen, antenna, levels``
+   * - ``signoff run signoff/mrg_top.toml --release``
+     - 53.7 min
+     - ``SIGNOFF PASS mrg_top: 32 passed; not applicable: frozen, antenna``
+
+Each release run had an output folder of its own, so that the top's levels
+check read the partition's whole run.
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup slack at SS, sign-off, partition / top
+     - +65.9 / +101.5 ps
+     - +175.4 / +120.7 ps
+   * - Hold slack, sign-off, partition / top
+     - +5.6 / +4.3 ps
+     - +5.2 / +0.8 ps
+   * - Register insertion at SS, sign-off, partition / top
+     - 186.6 / 407.9 ps
+     - 190.1 / 408.9 ps
+   * - Register insertion at FF, sign-off, partition / top
+     - 106.5 / 243.7 ps
+     - 110.0 / 249.6 ps
+   * - Synthesized cells, partition / top
+     - 14,372 / 7,445
+     - 12,812 / 7,435
+   * - Hold cells, partition / top
+     - 148 / 943
+     - 209 / 1,654
+   * - Placed cells, partition / top / block
+     - 16,917 / 22,321 / 90,089
+     - 15,598 / 23,153 / 85,545
+   * - Clock power at TT on the workload, partition / top
+     - 1.41 / 2.53 mW
+     - 1.46 / 2.91 mW
+   * - Power at TT on the workload, partition / block
+     - 23.75 / 186.04 mW
+     - 23.74 / 186.46 mW
+
+Open items
+~~~~~~~~~~
+
+- The top's clock network draws 2.91 mW, above release 1.1's 2.47 mW.
+- The top carries 1,654 hold cells, against the release plan's 983.
+- The partition's global routes overflow by one track on one gcell edge,
+  which the detailed router routes.
+- The partition's core is used to 45.1% on the frozen outline, a point under
+  the planned 46%.
+- M7's fit rests on about 4,000 um of M7 wire, and a fit on the final top
+  reads 14% higher in R and 8% in C.
+- The README lists the rest.
+
 Release 1.2
 -----------
 
