@@ -261,7 +261,9 @@ Bring it up in this order:
 #. Load the template tables with template write packets.
 #. Write CONTROL to 1 to enable traffic.
 #. After some traffic, read the ERRORS counters. A lane that counts errors
-   selects a cluster whose delay is wrong.
+   selects a cluster whose delay is wrong. Where every lane of a slot that
+   does not select its reference cluster counts errors, check the reference
+   cluster's delay first.
 
 To load new templates later, write CONTROL to 0 and send the template
 packets straight after it. The block holds ``cfg_in_ready`` low until the
@@ -286,10 +288,11 @@ What must be avoided
 Known limits of this release
 ----------------------------
 
-* Global routing of the top ends with 2 tracks over on 2 gcell edges in the
-  spine register band, and of the partition with 1. The detailed router
-  clears them and sign-off's routing check passes.
+* Global routing of the top ends with no overflow, and of the partition with
+  1 track over on 1 gcell edge. The detailed router clears it and sign-off's
+  routing check passes (run p23; README, Open items).
 * The SRAM views are typical only and stand in at every corner, so every
   figure that rests on them is an estimate.
-* A slot's lone reply from a misaligned reference cluster under sparse traffic
-  is still sent, with the tag errors counted on the aligned lanes.
+* A lane on a misaligned reference cluster is dispatched with its stale
+  reply, with lookups back to back or far apart, and the tag errors are
+  counted on the aligned lanes.
