@@ -55,7 +55,7 @@
       "+test=registers +seed=9",
       "+test=saturate +seed=10",
       "+test=tags +seed=11",
-      "+test=fill_enable,sparse_tags,repeat_lanes,unselected_reference,config_reset +seed=12"
+      "+test=fill_enable,sparse_tags,repeat_lanes,unselected_reference,config_reset,config_rate +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

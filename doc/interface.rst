@@ -96,6 +96,11 @@ its ``reply_valid`` bit is 1, and nothing can stop it. The configuration
 lanes transfer a word at an edge at which both valid and ready are 1. The
 host may raise ``cfg_in_valid`` at any time and must hold the word until it
 is taken. ``cfg_in_ready`` can be low in any cycle, so never assume it.
+The block holds it low only in four cases: in reset, after a read header
+until the read's last word has been issued, for template data words while
+traffic drains, and for a word that writes 1 to CONTROL while a delay line
+refills (see the cases below). At every other edge it takes the offered word,
+so packets that meet none of these holds go in at one word per cycle.
 
 Data path
 ---------

@@ -263,6 +263,12 @@ CONTROL, with ``cfg_in_ready`` low, until the count is 0. The count is local
 to the decoder, so the hold needs no wire from the twelve delay lines, and a
 host may write the delays and enable traffic in back-to-back packets.
 
+Reset, reads, the drain and the refill are the only holds. At every other
+edge ``cfg_in_ready`` is 1, so headers, register data and template data go
+in at one word per cycle, with traffic stopped or running. The bench's
+``+test=config_rate`` offers such packets back to back and fails at any edge
+at which an offered word is not taken.
+
 The tag-error counters are 16 bits wide and saturate. A write clears a
 counter, and the clear wins over an increment in the same cycle.
 

@@ -1559,6 +1559,70 @@ module mrg_tb;
       model.flag("too few resets met a ready input or a waiting response");
   endtask
 
+  // Offer every queued word back to back and count the edges at which an offered word was not taken.
+  // None of the words may meet a hold: no read, no template write during a drain, no CONTROL = 1 during a
+  // refill, and no reset.
+  task automatic check_rate(string text);
+    int taken;
+    int stalls;
+    taken = 0;
+    stalls = 0;
+    while (host_queue.size() != 0) begin
+      tick();
+      if (cfg_in_valid === 1'b1) begin
+        if (in_fire) taken++;
+        else stalls++;
+      end
+    end
+    $display("cycle %0d: %s: %0d words taken, %0d edges with a word offered and cfg_in_ready low", cycle, text,
+             taken, stalls);
+    if (stalls != 0)
+      model.flag($sformatf("%s: cfg_in_ready low at %0d of %0d edges with a word offered and nothing to hold it",
+                           text, stalls, taken + stalls));
+  endtask
+
+  task automatic run_config_rate();
+    int delays [CLUSTERS];
+    phase("config_rate: traffic stopped, register writes to the top and every partition back to back");
+    flush();
+    while (cfg_in_ready !== 1'b1) tick();
+    foreach (delays[c]) delays[c] = 1 + rng.below(8);
+    set_delays(delays);
+    for (int p = 0; p < PARTITIONS; p++) configure_lanes(p, LANE_SPAN, 16);
+    for (int n = 0; n < 8; n++) write_one(rng.below(PARTITIONS), ADDR_SLOT + rng.below(4), 64'(rng.below(CLUSTERS)));
+    write_one(TARGET_TOP, ADDR_REFUSED, 64'd0);
+    set_traffic(0);
+    check_rate("register writes");
+
+    phase("config_rate: traffic stopped and drained, template packets back to back");
+    cycles(8);
+    load_templates(16);
+    check_rate("template writes");
+
+    phase("config_rate: every line refilled, CONTROL = 1, then lane writes and refused template packets");
+    cycles(40);
+    traffic_mix(100, 100, 100, 0);
+    ptr_low = 0;
+    ptr_high = 15;
+    traffic = 1;
+    set_traffic(1);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [63:0] values [$];
+      configure_lanes(p, LANE_SPAN, 16);
+      for (int e = 0; e < 6; e++) values.push_back(rng.next());
+      write_templates(p, rng.below(4) * ENTRIES + rng.below(200), values);
+    end
+    check_rate("writes with traffic running");
+    cycles(100);
+
+    phase("config_rate: stop, then read the refused-write count");
+    set_traffic(0);
+    drain();
+    traffic = 0;
+    read_registers(TARGET_TOP, ADDR_REFUSED, 1);
+    collect();
+  endtask
+
   task automatic finish_run();
     $display("checked %0d words, %0d template fields, %0d read responses; %0d tag errors, %0d off the reference tag",
              model.words_checked, model.templates_checked, model.responses_checked, model.tag_errors,
@@ -1613,6 +1677,7 @@ module mrg_tb;
       "repeat_lanes": run_repeat_lanes();
       "unselected_reference": run_unselected_reference();
       "config_reset": run_config_reset();
+      "config_rate": run_config_rate();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
   endtask
