@@ -17,8 +17,13 @@ whole `make signoff` of both levels in a fresh clone at commit `9c40839`, in
 which every step passed and both levels ended SIGNOFF PASS, and the release
 bars (`signoff run --release`) on the same layouts, which both levels passed
 (31 checks in the partition, 32 in the top). Release 1.3 is commit
-`9a35440`, which adds the record that this sign-off wrote, and later commits
-change documents only. Release 1.2's figures are in `doc/release.rst`. Every
+`9a35440`, which adds the record that this sign-off wrote. Later commits
+change no RTL, constraint or flow file: they change documents, and commit
+`dfd221d` adds the bench run `config_rate` and a fault for sign-off to plant
+against it. At `dfd221d`, a whole `make signoff` in a fresh clone passed
+every step (partition SIGNOFF PASS, 31 checks; top SIGNOFF PASS, 32 checks,
+the new fault caught by the bench; 61 minutes), with the figures of the
+record unchanged within sign-off's 2%; the release bars were not run again. Release 1.2's figures are in `doc/release.rst`. Every
 target below is met but three, which are listed under open items and in
 `tb/pending`: the top's clock power, the top's hold cells and one track of
 global-route overflow in the partition. The partition's utilization also
@@ -139,6 +144,12 @@ registers.
   flags are registered with the read's valid and load the response only
   with it, so the mutant looks equivalent at the ports, but this was not
   proved.
+- The bench judges the rate of the configuration lane only for words that
+  meet no hold (`+test=config_rate`, one word per edge). How soon
+  `cfg_in_ready` rises once a read, a drain or a refill ends is judged only
+  after CONTROL (within four edges of the refill's end) and otherwise only
+  through the time-outs of the runs, so a decoder that stays low a few edges
+  longer after a read or a drain would pass.
 - The partition's own bench catches the lost resets of the lane error flag
   only with a reset of one cycle at the partition's port, which the top never
   gives (it holds `rst_n` low for at least 8 cycles). The interface allows it.
@@ -191,9 +202,8 @@ model, the flow-library check, the clock gating checks, the placement of the par
 equivalence proof, floorplan check and scan shift simulation, each seen
 failing once on a damaged input, and the early sign-off checks of both
 levels. It ends with a line
-`ci: N passed, N failed`. In a fresh clone at commit `9c40839`, with an empty
-`HOME`, it took 8.1 minutes here and ended `ci: 18 passed, 0 failed` (run
-p23).
+`ci: N passed, N failed`. In a fresh clone at commit `dfd221d`, with an empty
+`HOME`, it took 8.2 minutes here and ended `ci: 18 passed, 0 failed`.
 
 Stages are redone when the content of their inputs changes. Results go to
 `build/`, which is not part of the repository.
