@@ -69,8 +69,9 @@ one. The bench runs are named by their plusargs.
        h+5. Template data words arriving at h+3 and h+4 fall in the drain and
        were dropped.
      - medium
-     - With traffic stopped, a template write waits with ``cfg_in_ready`` low
-       until the drain count expires. Only a template write with traffic
+     - After every write of 0 to CONTROL, also one that finds traffic
+       stopped, a template write waits with ``cfg_in_ready`` low until the
+       drain count expires. Only a template write with traffic
        running is dropped and counted.
      - ``+test=templates``
    * - DR-7

@@ -266,8 +266,10 @@ Bring it up in this order:
    cluster's delay first.
 
 To load new templates later, write CONTROL to 0 and send the template
-packets straight after it. The block holds ``cfg_in_ready`` low until the
-lookups in flight have read their templates, and no template word is lost.
+packets straight after it. The block holds ``cfg_in_ready`` low for the drain
+that follows the write, until the lookups in flight have read their
+templates, and no template word is lost. Every write of 0 to CONTROL starts
+this drain, also one that finds traffic already stopped.
 Then write CONTROL to 1. LANE and SLOT registers can be rewritten while
 traffic runs.
 

@@ -97,8 +97,9 @@ lanes transfer a word at an edge at which both valid and ready are 1. The
 host may raise ``cfg_in_valid`` at any time and must hold the word until it
 is taken. ``cfg_in_ready`` can be low in any cycle, so never assume it.
 The block holds it low only in four cases: in reset, after a read header
-until the read's last word has been issued, for template data words while
-traffic drains, and for a word that writes 1 to CONTROL while a delay line
+until the read's last word has been issued, for template data words in the
+drain that follows each write of 0 to CONTROL, also one that finds traffic
+stopped, and for a word that writes 1 to CONTROL while a delay line
 refills (see the cases below). At every other edge it takes the offered word,
 so packets that meet none of these holds go in at one word per cycle.
 
@@ -417,7 +418,8 @@ Where requests meet
        ``cfg_in_ready`` low, until traffic has been stopped for long enough
        that every lookup already past the aligned register has read its
        template. No data word is dropped, so a host may send the stop and a
-       template table in back-to-back packets.
+       template table in back-to-back packets. A write of 0 to CONTROL that
+       finds traffic stopped starts the same drain.
    * - Traffic enabled again after a template load
      - Every lookup that reaches the aligned register after the write to
        CONTROL acts reads the new templates.

@@ -242,10 +242,10 @@ lookups and configuration. It is switched to configuration by the traffic
 enable delayed to the merge stage, so that the last lookups before a stop
 still read their templates.
 
-Template writes follow a drain rule (DR-6). When traffic is stopped, a
-template write waits with ``cfg_in_ready`` low until a fixed drain count has
-expired, by which time every lookup past the aligned register has read its
-template. You can therefore send the stop and a template table in
+Template writes follow a drain rule (DR-6). After every write of 0 to
+CONTROL, also one that finds traffic stopped, a template write waits with
+``cfg_in_ready`` low until a fixed drain count has expired, by which time
+every lookup past the aligned register has read its template. You can therefore send the stop and a template table in
 back-to-back packets. A template write that arrives while traffic runs is
 dropped and counted in the refused-write counter.
 
