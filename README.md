@@ -202,8 +202,8 @@ model, the flow-library check, the clock gating checks, the placement of the par
 equivalence proof, floorplan check and scan shift simulation, each seen
 failing once on a damaged input, and the early sign-off checks of both
 levels. It ends with a line
-`ci: N passed, N failed`. In a fresh clone at commit `dfd221d`, with an empty
-`HOME`, it took 8.2 minutes here and ended `ci: 18 passed, 0 failed`.
+`ci: N passed, N failed`. In a fresh clone at commit `9c045d0`, with an empty
+`HOME`, it took 15.5 minutes here and ended `ci: 18 passed, 0 failed`.
 
 Stages are redone when the content of their inputs changes. Results go to
 `build/`, which is not part of the repository.
